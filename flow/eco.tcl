@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 read_stage $build/$from.odb
+set_global_routing_layer_adjustment Metal2 $route_metal2_adjustment
 source flow/layer_rc.tcl
 set block [ord::get_db_block]
 
@@ -219,7 +220,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The router's later passes over a few stubborn markers took eight minutes each here, so each
 # route stops after ten passes. Markers left then were long TopMetal1 shorts across strip M
@@ -241,7 +242,7 @@ proc route_clean {report} {
       }
       odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     detailed_route -output_drc $report -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
   }
 }
@@ -276,7 +277,7 @@ if {$rerouted} {
   foreach net $port_nets {
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   route_clean $drc_report
 
   # A port net routed afresh can break the antenna rule on its long wire, as tck did on Metal3
@@ -331,7 +332,7 @@ if {$rerouted} {
     foreach net $diode_nets {
       odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     route_clean $drc_report
   }
   set violations [detailed_route_num_drvs]

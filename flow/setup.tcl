@@ -13,6 +13,10 @@ foreach sram $srams {
   read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
 
+# Global routing from its own stage on keeps less Metal2 reserve than placement assumed; the
+# global route stage gives the reason.
+set route_metal2_adjustment 0.5
+
 proc read_stage {odb} {
   read_db $odb
   read_sdc $::build/1_synth.sdc

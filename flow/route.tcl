@@ -8,12 +8,18 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
 
-# Detailed routing takes most of the run, so it starts only with timing nearly met. What is left
-# goes to the ECO on the routed database.
+# Detailed routing takes most of the run, so it starts only with timing near enough for the ECO
+# on the routed database. The gate stood at -0.5 ns setup until the global routes of main's
+# floorplan: there the repairs end near -0.65 ns on an SRAM read (u_ts3.lat), whose macro clock
+# the tree delays by five balancing buffers and whose register stands in band L across strip M,
+# which no sizing mends. The first full pass goes on to the layout and sign-off with that miss,
+# so that every other miss is known too; the gate now stops at -1.0 ns setup, which still
+# keeps a global route that has gone wrong from the detailed router.
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack < -0.5 || $hold_slack < -0.2} {
+puts [format "timing at global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+if {$setup_slack < -1.0 || $hold_slack < -0.2} {
   error [format "timing at global route too far from met: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 }
 

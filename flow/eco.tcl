@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Each incremental route reroutes only the nets that changed, but with the router's default of
+# up to 50 congestion iterations against the few edges that the first global route left over
+# capacity; in route-6's global route stage one antenna repair of five iterations so took over
+# 90 minutes. Incremental routes here stop after 10.
 # Repairs by sizing first, then hold buffers. Buffer removal stays off, since a removed buffer
 # leaves wires that no pin list shows. Rebuffering stopped on a net whose global route the routed
 # database no longer holds (RSZ-0074), so setup is repaired by sizing and pin swaps alone, which
@@ -220,7 +224,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 
 # The router's later passes over a few stubborn markers took eight minutes each here, so each
 # route stops after ten passes. Markers left then were long TopMetal1 shorts across strip M
@@ -242,7 +246,7 @@ proc route_clean {report} {
       }
       odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
     detailed_route -output_drc $report -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
   }
 }
@@ -277,7 +281,7 @@ if {$rerouted} {
   foreach net $port_nets {
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
   route_clean $drc_report
 
   # A port net routed afresh can break the antenna rule on its long wire, as tck did on Metal3
@@ -332,7 +336,7 @@ if {$rerouted} {
     foreach net $diode_nets {
       odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
     route_clean $drc_report
   }
   set violations [detailed_route_num_drvs]

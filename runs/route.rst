@@ -463,6 +463,77 @@ the corners of the west end channel. The same global route with the Metal2 adjus
 route-5b's and route-5f's tree databases had not converged after 64 (the rule taken off ``clk``)
 and 58 extra iterations, when it was stopped.
 
+Run route-6: the first full pass
+--------------------------------
+
+Run route-6 is ``make signoff`` from a clean checkout of commit 6daf80e at 10 threads and 12
+sign-off jobs. Commit 6daf80e keeps route-5a's floorplan and placement and routes globally with
+the Metal2 adjustment at 0.5 from its own stage on. The first global route may end with up to 40
+grid edges over capacity, which the detailed router is left to take; the incremental routes of the
+repairs and of the ECO allow the congestion carried. Commit 16138b5, which lowers the route
+stage's gate from -0.5 to -1.0 ns setup, was pulled into the checkout while the global route
+stage ran, before the route stage began; it changes no earlier stage.
+
+Its stages through the clock tree reported the same figures as route-5a's (placement +0.01 ns,
+tree +0.045 ns setup and +0.065 ns hold at slow, +0.036 ns hold at fast). The first global
+route stopped after 67 extra iterations (GRT-0230) and 47 minutes with 14 edges over capacity:
+1 on Metal3, 2 on Metal4 and 11 on Metal5, each one or two wires over, at the corners of the end
+channels of strip M, as in the probe on route-5a's tree database.
+
+The same stage scripts, run ahead in a worktree on route-5a's tree database at 4 threads, gave
+the repairs on the global routes. Those routes put setup at -1.397 ns with 1,217 failing
+endpoints, once the design repair had buffered 196 nets; the first round of setup repair ended at
+-0.651 ns with 20 endpoints failing (their sum -5.0 ns), and hold repair cleared 210 endpoints to
++0.050 ns. The repair stopped on a read of ``u_ts3.lat``::
+
+    u_ts3.lat.u_macro/A_CLK   2.556   macro clock through five balancing buffers (delaybuf_28..32)
+    A_DOUT[2]                 9.336   6.780 ns access at the slow corner
+    wire7930/X (buf_8)        9.571   driving 0.664 pF
+    rdata[2]/D                10.353  1.508 ns slew, 0.782 ns of wire
+    required                  9.497   register clock 1.867 ns, setup 0.624 ns
+    slack                     -0.856  before the repair; -0.651 ns after it
+
+The macro stands in strip M's upper row, mirrored, with its pins to the north on band U, while
+global placement put the register at (1022.4, 540.5) um in band L, beside the gates that its output
+feeds (at y = 510 to 520 um). The wire crosses both rows of the strip. Before the design repair the
+global routes failed mostly inside the operand stage (2,782 of the 3,000 worst endpoints), on nets
+that a placement estimate takes straight across the strip: one two-input gate of the operand stage
+stood in band L with its driver and its load in band U, and its output's global route ran east
+along band L and up through the gap at x = 1828 um, 500 um east of both pins.
+
+The stage's incremental routes allow the congestion that the first route left. In the clean run
+the first repair round's antenna repair (five iterations) was still routing after more than two
+hours: the stack showed the router's maze routing under the antenna repair's update of the dirty
+nets, each such update running up to the router's default of 50 congestion iterations against the
+carried edges. Commit dd0d8a4 stops the ECO's incremental routes after 10 congestion iterations,
+and was pulled into the checkout before the route stage; the global route stage itself kept
+commit 6daf80e's script, so that the run's saved stages stay valid. Worktree run route-6b, the
+global route stage on route-5a's tree database at 4 threads with the same limit of 10 on the
+stage's incremental routes, repeated route-6's first route (14 edges) and first repair round
+(-0.651 ns, 20 endpoints) and reached the antenna repair's diode insertion (521 diodes) after
+2 hours 10 minutes; it was still routing the diodes' nets when this record was written, so the
+limit is not in the global route stage. The route-6 row below is as the run stood then.
+
+.. figure:: route-6-congestion.png
+
+   Run route-6 after its first global route, the router's congestion map: the densest demand lies
+   in band U above the western two macros of strip M and along both edges of the strip; the 14
+   edges over capacity are at the corners of the end channels.
+
+Route-6a, in a worktree from route-5a's global placement, moved every register that a macro output
+drives directly to the macro's pin edge before the placement repairs (569 registers), so that the
+long wire is the register's output, with the whole period. Placement read -0.05 ns and the tree
++0.049 ns setup, +0.054 ns hold at slow and +0.050 ns at fast. Its first global route ended with 69
+edges over capacity (48 of them on Metal4; 45 vertical ones in strip M within 400 um of the west
+edge), over the stage's limit of 40, and 8.39 m of wire against 8.15 m. On the two congested global
+routes, after the design repair alone, route-6 read -1.40 ns with 1,038 endpoints failing (sum
+-388.9 ns) and route-6a -1.48 ns with 567 (sum -226.8 ns); in both the worst paths are inside the
+operand stage and the merge unit's requantizers. The change halves the failing endpoints but not
+the worst slack, and adds congestion at the west end, so it is not in main. Run with the tree
+builder's option ``-delay_buffer_derate 0`` as well, the same placement gave a tree whose stage
+reports all matched route-6a's but for their run time; the option changed nothing that the reports
+show, and the macro clock's balancing buffers were not examined there.
+
 Runs
 ----
 
@@ -494,6 +565,11 @@ route-5        3a2e575  global route,       +0.095  0         +0.051  557       
                         overflow
 route-5a       cfcab30  global route,       +0.045  0         +0.036  82        none     not kept
                         overflow
+route-6        6daf80e  global route        -0.651  -5.000    +0.050  14        none     not kept
+                        stage, antenna
+                        repair, running
+route-6a       16138b5  global route,       +0.049  0         +0.050  69        none     not kept
+                        overflow
 =============  =======  ==================  ======  ========  ======  ========  =======  ===========
 
 The first three rows give the slack at global route, the route-2 row that of the extracted wires,
@@ -501,6 +577,10 @@ and the ECO row that of its repair before the ECO's routes. The route-3 row give
 database on extracted wires, with hold at the fast corner, as do the route-3b rows. The route-4
 and route-5 rows give the slack after the clock tree, with hold at the fast corner; their global
 routes ended with overflow. The route-5a row comes from its worktree run at commit cfcab30's flow.
+The route-6 row gives the slack after the first repair round on the global routes, from the
+worktree run of its stage scripts (TNS as the sum over failing endpoints, hold at slow), and the
+overflow of its clean run's first global route; the route-6a row gives the slack after the tree,
+with hold at the fast corner, and its worktree adds the read-register move to commit 16138b5.
 
 .. figure:: route-2.png
 

@@ -33,11 +33,17 @@ Main has the two RTL changes, a new power grid (commit 044604e: Metal5 bridges a
 gaps and four untapped TopMetal1 straps) and a new floorplan for strip M: the end channels keep the
 plan's 108 um and the two gaps take the rest of the width, 93.1 um (commit 3a2e575), and the end
 channels have no rows, so that they carry only wires (commit cfcab30). None of these is yet in a
-routed layout. Main's netlist has not routed globally without overflow on any floorplan tried:
-route-4 (044604e) ended with 50 overflows, route-5 (wider gaps) with 557, and route-5a (wider gaps,
-no rows in the end channels) with 82, all at the ends of strip M, while route-3's netlist of the
-same RTL family converged in 7 extra iterations. runs/route.rst records these runs, the lower
-placement densities tried and reverted, and the unit groups tried.
+routed layout. On this floorplan main's netlist does not route globally without overflow: route-5a
+ended with 82 overflows at the ends of strip M. Since commit 6daf80e global routing keeps 0.5 of
+Metal2 in reserve instead of 0.65, and the first global route may end with up to 40 grid edges
+over capacity, which the detailed router is left to take; route-5a's placement then ends with 14.
+Since commit 16138b5 detailed routing starts down to -1.0 ns setup on the global routes, since
+the repairs there stop near -0.65 ns on an SRAM read across strip M. Run route-6, `make signoff`
+from a clean checkout of 6daf80e with 16138b5 pulled in before its route stage, is the first full
+pass on main; runs/route.rst records how far it went, the lower placement densities and unit
+groups tried before it, and route-6a (SRAM read registers at their macro's pin edge), which was
+not kept. Since commit dd0d8a4 the ECO's incremental global routes stop after 10 congestion
+iterations; it is not yet in a routed layout.
 
 Closed:
 - The specification, interface and review documents, the bit-exact reference model and its test
@@ -46,7 +52,7 @@ Closed:
   runs/trial_placement.rst records, and placed timing within 5% of the period (place-6).
 - The testbench: all 15 sign-off bench items pass, coverage is 97.7% of lines and 97.5% of
   branches, and the mutants are caught at 28 of 30 and 15 of 20 in control logic (route-3b's run).
-- CI: `make ci` passes from a clean checkout with an empty HOME at commit fa02131, in 25 minutes
+- CI: `make ci` passes from a clean checkout with an empty HOME at commit 16138b5, in 26 minutes
   with 4 jobs beside other runs (bench, coverage, mutants, the flow through global placement, the
   early sign-off run and the floorplan check).
 - Route-3b: every port connected, no router marker, no net over the antenna ratio, +0.064 ns setup
@@ -60,7 +66,8 @@ Closed:
   91% above the workload, and [power] takes it); reset_x passes on main's RTL. runs/signoff.csv
   holds route-3b's record.
 
-Open (each listed in signoff/pending with its figure and cause):
+Open (the sign-off misses are listed in signoff/pending with their figure and cause; the flow's
+own misses are below and in runs/route.rst):
 - Electrical: `u_ob0.u_macro/B_DOUT[16]` drives 68.87 fF against its 64 fF limit at the slow
   corner (64.33 fF at typical) on route-3b's final database. The third ECO round's routes made
   it; the round then buffered such an SRAM output only when the miss was there at its start.
@@ -77,13 +84,18 @@ Open (each listed in signoff/pending with its figure and cause):
   better than their metal and puts the whole rail current into the short segments between pins,
   so the check's Metal1 figure is pessimistic there by an amount not measured.
 - reset_x fails on route-3b's RTL (3dc9b1c), which Icarus cannot elaborate, and passes on main's.
-- Global routing of main's netlist: route-5a, on main's floorplan, ended with 82 overflows in the
-  end channels of strip M (41 of them one wire over in the grid column at the west die edge), so
-  the flow stops at that stage. About 700 to 1,200 nets cross strip M depending on the placement,
-  against about 600 in route-3 (runs/route.rst).
-- `make signoff` has not completed from a clean checkout. It was started from commits 5300ff4 and
-  3a2e575 and stopped in their global routes, which were not converging; the second repeated a
-  worktree run of the same commit that failed with 557 overflows.
+- Global routing of main's netlist ends with 14 grid edges over capacity at the corners of strip
+  M's end channels (route-6), one or two wires each, left to the detailed router. About 700 to
+  1,200 nets cross strip M depending on the placement, against about 600 in route-3.
+- Timing on main's global routes: the repairs of route-6's stage scripts stop at -0.651 ns setup
+  with 20 endpoints failing. The worst is `u_ts3.lat`'s read: the macro's pins face band U, its
+  read register stands in band L, and the macro clock runs 0.69 ns behind the register's.
+- `make signoff` has not completed from a clean checkout. Route-6 (commit 6daf80e, with 16138b5
+  and dd0d8a4 pulled in before the stages they change) went through synthesis, placement and the tree in 20 minutes and through the first global route
+  in 47 more; it then spent about three hours in the antenna repair of its global route stage,
+  whose incremental routes carry the 14 edges, and had not reached detailed routing when this
+  record was written (it was left running). GDS and the sign-off verdict on main are not reached.
+  Earlier runs from commits 5300ff4 and 3a2e575 stopped in global routes that did not converge.
 - The bench's runs took 67 s in route-3b's sign-off run, beside other runs, against the 40 s that
   the plan asks for. The time goes into Verilator's evaluation of the 448 byte clock gates of the
   window array; the testbench and the SRAM models take under 4%.

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 read_stage $build/$from.odb
-set_global_routing_layer_adjustment Metal2 $route_metal2_adjustment
+source flow/route_capacity.tcl
 source flow/layer_rc.tcl
 set block [ord::get_db_block]
 

@@ -50,7 +50,7 @@ set_global_routing_layer_adjustment TopMetal1 0
 # edges over capacity is congestion rather than a few corners: the router then stops, and the
 # congested result is written apart with its picture, so that detailed routing never starts
 # from it.
-set_global_routing_layer_adjustment Metal2 $route_metal2_adjustment
+source flow/route_capacity.tcl
 set overflow_limit 40
 set congestion $build/reports/5_1_grt_congestion.rpt
 file delete $congestion
@@ -87,10 +87,16 @@ foreach round {first second} {
   repair_timing -hold -hold_margin 0.05 -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion
-  # a margin of 10% left 49 nets over the ratio on the detailed routes
-  if {$round eq "first"} {
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  # A margin of 10% left 49 nets over the ratio on the detailed routes. Each antenna iteration
+  # routes its nets again, and while edges stay over capacity every such route goes back over
+  # the whole congested region: in route-6, with 14 edges left, the repair ran over three hours
+  # without ending. With edges left over capacity the antennas are therefore left to the ECO
+  # stage, which repairs them on the detailed routes.
+  if {$round eq "first" && $overflow == 0} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  } elseif {$round eq "first"} {
+    puts "antenna repair left to the ECO stage, since $overflow grid edges are over capacity"
   }
 }
 
@@ -100,7 +106,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 check_placement -verbose
 check_antennas -report_file $build/reports/5_1_grt_antennas.txt
 

@@ -5,8 +5,15 @@
 # the reason.
 set_global_routing_layer_adjustment Metal2 $route_metal2_adjustment
 
-# Metal3 keeps half its tracks in reserve from placement on. The edges that route-6's first
-# global route left over capacity lay on the horizontal layers, 11 on Metal5, one on Metal3 and
-# two on Metal4, one or two wires each, at the corners of strip M's end channels. Metal3 runs the
-# same way as Metal5.
-set_global_routing_layer_adjustment Metal3 0.25
+# Placement keeps half of Metal3's tracks in reserve and 15% of Metal5's. Of the 14 edges that
+# route-6's first global route left over capacity, 11 lay on Metal5 and one on Metal3, the two
+# horizontal layers, one or two wires each, at the corners of strip M's end channels; while any
+# edge stays over capacity, every incremental route of the repairs goes back over the congested
+# region, and route-6's stage did not end. On the tree database of route-7 (runs/route.rst) the
+# first global route cleared every edge with Metal3 at 0.25, or at 0.35 or 0.25 with Metal5 at
+# 0.05, in about 28 minutes; Metal3 at 0.35 alone was still over capacity after 73 iterations.
+# With Metal3 at 0.25 alone the antenna repair's route of its 419 diodes then ran over 50 minutes
+# without ending, while with Metal5 at 0.05 the whole stage ended in 47 minutes. Metal3 at 0.35
+# with Metal5 at 0.05 gave the better timing of the two that ended (-0.587 ns against -0.622 ns).
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal5 0.05

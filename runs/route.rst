@@ -534,6 +534,41 @@ builder's option ``-delay_buffer_derate 0`` as well, the same placement gave a t
 reports all matched route-6a's but for their run time; the option changed nothing that the reports
 show, and the macro clock's balancing buffers were not examined there.
 
+Run route-7: routing reserves that clear the first global route
+---------------------------------------------------------------
+
+Run route-7 is a clean checkout of commit b77fe13 built through the clock tree (``make cts`` at 10
+threads): its stages reported route-6's figures (tree +0.045 ns setup and +0.065 ns hold at slow,
++0.036 ns hold at fast). Six copies of that checkout then ran the global route stage side by side
+(``make grt``, 2 or 3 threads each), each with the stage script of commit f5cb71b, which stops the
+stage's incremental routes after 10 congestion iterations and runs the antenna repair only when
+the first route leaves no edge over capacity, and with its own reserves for the horizontal
+layers:
+
+=======  ======  ======  ==========================================================================
+copy     Metal3  Metal5  result
+=======  ======  ======  ==========================================================================
+7a       0.50    0.15    14 edges over capacity after 67 iterations, as route-6; stopped
+7b       0.35    0.15    still over capacity after 73 iterations; stopped
+7c       0.25    0.15    no edge over capacity after 39 iterations (28 minutes); the antenna
+                         repair's route of its 419 diodes then ran over 50 minutes without ending
+7e       0.35    0.05    no edge over capacity; the stage ended in 47 minutes: -0.587 ns setup
+                         (TNS -1.470 ns), +0.073 ns hold at slow, +0.051 ns at fast
+7f       0.25    0.05    no edge over capacity; the stage ended in 47 minutes: -0.622 ns setup
+                         (TNS -1.291 ns), +0.074 ns hold at slow, +0.050 ns at fast
+=======  ======  ======  ==========================================================================
+
+Copy 7d (Metal3 0.50, Metal5 0.05) was stopped unfinished with 7a and 7b. Copy 7e's reserves are
+in main from commit ba01cd7. Its stage left 3 nets over the antenna ratio, 8 slew and 5
+capacitance violations, and the worst setup path no longer on the SRAM read of ``u_ts3.lat`` but
+inside the merge unit, from ``u_merge_unit.g_requantizer[1].partial[66]`` to ``scaled[19]`` at
+-0.59 ns; the next worst stand at -0.41 and -0.24 ns. No copy went on to detailed routing: the
+session ran out of time first, and the stage databases were not kept.
+
+.. figure:: route-7e-congestion.png
+
+   Copy 7e after its global route stage, the router's congestion map.
+
 Runs
 ----
 
@@ -570,6 +605,8 @@ route-6        6daf80e  global route        -0.651  -5.000    +0.050  14        
                         repair, running
 route-6a       16138b5  global route,       +0.049  0         +0.050  69        none     not kept
                         overflow
+route-7e       ba01cd7  global route        -0.587  -1.470    +0.073  0         none     58.9%
+                        stage, stopped
 =============  =======  ==================  ======  ========  ======  ========  =======  ===========
 
 The first three rows give the slack at global route, the route-2 row that of the extracted wires,

@@ -43,7 +43,10 @@ from a clean checkout of 6daf80e with 16138b5 pulled in before its route stage, 
 pass on main; runs/route.rst records how far it went, the lower placement densities and unit
 groups tried before it, and route-6a (SRAM read registers at their macro's pin edge), which was
 not kept. Since commit dd0d8a4 the ECO's incremental global routes stop after 10 congestion
-iterations; it is not yet in a routed layout.
+iterations; it is not yet in a routed layout. Since commit ba01cd7 the global route and ECO stages keep 0.35 of Metal3
+and 0.05 of Metal5 in reserve (flow/route_capacity.tcl), with which the first global route of
+main's netlist ends with no edge over capacity and the global route stage ends in 47 minutes
+at -0.587 ns setup and +0.073 ns hold (run route-7e); no detailed route has been made from it.
 
 Closed:
 - The specification, interface and review documents, the bit-exact reference model and its test
@@ -84,17 +87,23 @@ own misses are below and in runs/route.rst):
   better than their metal and puts the whole rail current into the short segments between pins,
   so the check's Metal1 figure is pessimistic there by an amount not measured.
 - reset_x fails on route-3b's RTL (3dc9b1c), which Icarus cannot elaborate, and passes on main's.
-- Global routing of main's netlist ends with 14 grid edges over capacity at the corners of strip
-  M's end channels (route-6), one or two wires each, left to the detailed router. About 700 to
-  1,200 nets cross strip M depending on the placement, against about 600 in route-3.
-- Timing on main's global routes: the repairs of route-6's stage scripts stop at -0.651 ns setup
-  with 20 endpoints failing. The worst is `u_ts3.lat`'s read: the macro's pins face band U, its
-  read register stands in band L, and the macro clock runs 0.69 ns behind the register's.
+- Global routing of main's netlist ended with 14 grid edges over capacity at the corners of strip
+  M's end channels (route-6); with the reserves of commit ba01cd7 it ends with none (route-7e),
+  but no detailed route has been made on main's floorplan, so its router markers are not known.
+  About 700 to 1,200 nets cross strip M depending on the placement, against about 600 in route-3.
+- Timing on main's global routes: the repairs of route-6's stage scripts stopped at -0.651 ns
+  setup with 20 endpoints failing, the worst on `u_ts3.lat`'s read (the macro's pins face band U,
+  its read register stands in band L, and the macro clock runs 0.69 ns behind the register's).
+  The global route stage of route-7e ends at -0.587 ns (TNS -1.470 ns), the worst inside the
+  merge unit's requantizer, from `partial[66]` to `scaled[19]`.
 - `make signoff` has not completed from a clean checkout. Route-6 (commit 6daf80e, with 16138b5
   and dd0d8a4 pulled in before the stages they change) went through synthesis, placement and the tree in 20 minutes and through the first global route
   in 47 more; it then spent about three hours in the antenna repair of its global route stage,
   whose incremental routes carry the 14 edges, and had not reached detailed routing when this
-  record was written (it was left running). GDS and the sign-off verdict on main are not reached.
+  record was written (it was left running). Route-7 (a clean checkout of b77fe13) went through
+  the tree, and six copies of it through the global route stage with different reserves; the
+  session ended before any went on to detailed routing. GDS and the sign-off verdict on main are
+  not reached.
   Earlier runs from commits 5300ff4 and 3a2e575 stopped in global routes that did not converge.
 - The bench's runs took 67 s in route-3b's sign-off run, beside other runs, against the 40 s that
   the plan asks for. The time goes into Verilator's evaluation of the 448 byte clock gates of the

@@ -46,6 +46,49 @@ foreach inst $lanes {
   $group addInst $inst
 }
 
+# The egress registers stand at the east edge beside their ports, as the floorplan of the
+# specification places them, so that the clock tree reaches them through leaves of their own.
+# Left free, the placer pulled 30 of the 64 data registers up to 1,000 um from that edge toward
+# the output FIFO, where one of them took its clock 0.75 ns after the mean of the port registers
+# against the 0.5 ns allowed (run route-8). Each register that drives an east output port joins a
+# group held, for global placement only, to the east strip over the span of the ports, widened
+# to hold the padded registers at 40%.
+set core [$block getCoreArea]
+set egress {}
+set egress_area 0
+set port_low [$core yMax]
+set port_high [$core yMin]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  if {[$pin_box xMax] < [$die xMax]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] && [$master isSequential] && [lsearch -exact $egress $inst] < 0} {
+      lappend egress $inst
+      incr egress_area [expr {([$master getWidth] + 2 * $padding * $site_width) * [$master getHeight]}]
+      set port_low [expr {min($port_low, [$pin_box yMin])}]
+      set port_high [expr {max($port_high, [$pin_box yMax])}]
+    }
+  }
+}
+set egress_west [expr {[$core xMax] - $egress_strip}]
+set egress_span [expr {max($port_high - $port_low, int($egress_area / 0.4 / $egress_strip))}]
+set egress_low [expr {max([$core yMin], ($port_low + $port_high - $egress_span) / 2)}]
+set egress_high [expr {min([$keepout yMin], $egress_low + $egress_span)}]
+set egress_region [odb::dbRegion_create $block egress]
+$egress_region setRegionType INCLUSIVE
+odb::dbBox_create $egress_region $egress_west $egress_low [$core xMax] $egress_high
+set egress_group [odb::dbGroup_create $egress_region egress]
+foreach inst $egress {
+  $egress_group addInst $inst
+}
+
 # The placer counts every blockage of the core as fixed area inside a group's region, which
 # leaves the lane region with less than none. Blockages stand in as regions with no group for
 # this step, which the placer also keeps free, and return afterwards.
@@ -73,6 +116,10 @@ foreach stand_in [$block getRegions] {
   }
 }
 
+# the egress registers keep their places from here on without the group
+odb::dbGroup_destroy $egress_group
+odb::dbRegion_destroy $egress_region
+
 # chains by location: eight on clk, one on hclk
 set report [open $build/reports/scan_chains.txt w]
 stitch_chains clk 0 8 $report
@@ -83,6 +130,9 @@ set report [open $build/reports/lane_region.txt w]
 puts $report [format "lanes %d cells, %.0f um2, %.0f um2 padded; region x %.2f to %.2f um, y %.2f to %.2f um" \
   [llength $lanes] [expr {$lane_area / 1e6}] [expr {$padded_area / 1e6}] [ord::dbu_to_microns $lane_west] \
   [ord::dbu_to_microns $lane_east] [ord::dbu_to_microns $band_u_bottom] [ord::dbu_to_microns [$keepout yMin]]]
+puts $report [format "egress registers %d, region x %.2f to %.2f um, y %.2f to %.2f um" [llength $egress] \
+  [ord::dbu_to_microns $egress_west] [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns $egress_low] \
+  [ord::dbu_to_microns $egress_high]]
 close $report
 
 write_db $build/3_1_gpl.odb

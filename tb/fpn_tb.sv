@@ -1293,6 +1293,51 @@ module fpn_tb;
         if (word !== weights[5])
             fail($sformatf("weight word 5 of macro 0 is %016h after a refused write, expected %016h", word,
                            weights[5]));
+
+        strip_frame();
+    endtask
+
+    // The strip frame is three quads wide and one tile row high, so each quad ends with P4 and P3 tiles
+    // below the frame that the walk skips before it moves on. The run ends once the first descriptor of
+    // the second quad has been checked.
+    task automatic strip_frame();
+        int next_quad;
+        int beat;
+        longint limit;
+
+        frame_width = 72;
+        frame_height = 8;
+        build_walk();
+        next_quad = last_tile_of(0) + 1;
+        for (int tile = 0; tile < tile_level.size(); tile++)
+            u_dma.expected[tile] = tile_descriptor(tile);
+        u_dma.expected_count = tile_level.size();
+        for (int level = 0; level < 3; level++) begin
+            u_dma.frame_width[level] = level_width[level];
+            u_dma.frame_height[level] = level_height[level];
+        end
+
+        // framing of every packet, in walk order
+        beat = 0;
+        for (int tile = 0; tile < tile_level.size(); tile++)
+            for (int i = 0; i < tile_beats(tile); i++) begin
+                u_egress.expected[beat] = {1'b0, i == tile_beats(tile) - 1, 2'(tile_level[tile]), 64'h0};
+                beat++;
+            end
+        u_egress.expected_count = beat;
+
+        begin_frame(1'b1);
+        u_egress.check_data = 1'b0;
+        set_frame();
+        write_expect(START, WORD, 32'h1, 1'b0, "strip START");
+        limit = clk_count + tile_cycles() * longint'(next_quad + 2);
+        while (u_dma.descriptor_count <= next_quad && clk_count < limit)
+            @(posedge clk);
+        if (u_dma.descriptor_count <= next_quad)
+            fail($sformatf("strip: %0d descriptors taken, expected at least %0d", u_dma.descriptor_count,
+                           next_quad + 1));
+        $display("note: strip of %0d quads, %0d of %0d descriptors and %0d packets checked", quad_count,
+                 u_dma.descriptor_count, tile_level.size(), u_egress.packet_count);
     endtask
 
     task automatic check_unmapped(input logic [15:0] address);

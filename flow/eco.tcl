@@ -35,7 +35,10 @@ global_route -start_incremental
 # A few registers hang on an upper level of the clock tree, hundreds of microns from its buffer,
 # and their clock pins see over 0.3 ns of slew on the routed wires, against the 0.15 ns limit.
 # Each such register moves to the nearest leaf net of its tree that has room under the fanout
-# limit, which clears the long branch.
+# limit, which clears the long branch. The tree names such a net clknet_7_15_0_clk_regs when it
+# builds from sg13g2_buf_16 and clknet_7_26__leaf_clk_regs from sg13g2_buf_8; route-9 missed the
+# second form, and 17 clock pins kept up to 0.76 ns of slew at typical (0.24 ns on 8 pins of gated
+# byte clocks when its third round was replayed with both, run route-9d).
 set clock_slew_limit 0.15
 set clock_fanout_limit 8
 set rewired {}
@@ -45,7 +48,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set old_net [$iterm getNet]
-  if {![regexp {^clknet_\d+_\d+_\d+(_.*)$} [$old_net getName] -> tree]} {
+  if {![regexp {^clknet_\d+_\d+_(?:\d+|_leaf)(_.*)$} [$old_net getName] -> tree]} {
     continue
   }
   lassign [$iterm getAvgXY] found x y

@@ -33,9 +33,10 @@ Route-9's sign-off run ended SIGNOFF FAIL: 25 checks passed, among them DRC and 
 electrical and record failed, with clocks open. Setup and hold pass in every mode and corner, and
 slack failed only because route-8's pending row for it had nothing left under it, so the row is
 gone. Record failed because cell area, power and the excepted endpoints moved from route-8's
-record, which a run of the same database with `--record` then renewed in runs/signoff.csv.
-Electrical (one pin 0.5 fF over its limit) and clocks (port skew and clock-pin slew) are open on
-the pending rows below. The design is not signed off.
+record, which a run of the same database with `--record` then renewed in runs/signoff.csv. With
+the rows below, a run of slack, clocks, electrical and record on that database reads slack and
+record passed and the other two open: electrical (one pin 0.5 fF over its limit) and clocks
+(port skew and clock-pin slew). The design is not signed off.
 
 Closed:
 - The specification, interface and review documents, the bit-exact reference model and its test
@@ -84,6 +85,9 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   up are within it. The solver ties the rectangles of each cell's supply pin to one node, which
   makes the Metal1 rails conduct sideways better than their metal, so the Metal1 figure is
   pessimistic by an amount not measured.
+- No clean checkout has built main since commit 38a3390: the ECO fix of commit c9ebd73 rests on
+  the replay route-9d, and the bench's new check of commit 7f35135 on a run of bench, coverage and
+  mutants alone. `make signoff` of main is the next run.
 - The mutants left alive (2 of 30 and 4 of 20 in control) change the AHB weight read data in a
   window where the bus does not sample it, let an MBIST start meet a busy weight access whose
   first cycles are writes, or drop the reset of a register that loads 0 on every clock while the

@@ -49,7 +49,8 @@ Closed:
   read 15 of 20).
 - CI: `.ci/run` (`make ci`: bench, coverage, mutants, the flow through global placement, the
   early sign-off run and the floorplan check) passes from a clean checkout with an empty HOME at
-  commit 38a3390, in 13 minutes with 4 jobs and 4 threads beside two other runs.
+  commit d114a47, in 10 minutes with 8 jobs and 8 threads (and at commit 38a3390 in 13 minutes
+  with 4 jobs and 4 threads beside two other runs).
 - The first full pass: one `make signoff` from a clean checkout (route-8, and again route-9)
   reached GDS and the sign-off verdict in all three modes, and every miss is listed in
   signoff/pending with its figure and cause.

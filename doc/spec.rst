@@ -700,9 +700,10 @@ band U holds about three quarters of the cells and the lane region.
 
 Strips M and S have end channels of about 108 um, and the two gaps take the rest of the width, no
 less than 40 um each. At the frozen width the gaps are 93.12 um (194 sites) and the end channels
-108.48 um, so the macros of both strips stand at x = 108.48, 986.08 and 1,863.68 um. Between 600
-and 1,000 nets cross strip M between the bands, depending on the placement, most of them west of
-``u_wt0``. With 40 um gaps and 161.6 um end channels the global route overflowed over the western
+108.48 um, so the macros of both strips stand at x = 108.48, 986.08 and 1,863.68 um. About a
+thousand nets cross strip M between the bands, depending on the placement: 1,175 nets have pins on
+both sides in the routed database of run route-12, a pin of a strip M macro counted on the side
+that it faces. With 40 um gaps and 161.6 um end channels the global route overflowed over the western
 two macros and in the west end channel (record of run route-4). Strip N holds
 784.48 + 2 x 685.49 = 2,155.46 um of macros west of the keep-out, from x = 0 with the same gaps
 (``u_ob0`` at 877.60 um, ``u_ob1`` at 1,656.21 um), which leaves 70.30 um to the keep-out. Strip N

@@ -9,11 +9,11 @@ set block [ord::get_db_block]
 
 # Trees for clk, hclk and tck. The Liberty caps every fanout at 8, clock pins included, so
 # leaves are clustered by 8 and the long wires of the tree are buffered every 200 um. Left to
-# choose, the tree builder took sg13g2_buf_16 for all of its 2,700 buffers, 124,000 um2 or a
+# choose, the tree builder took sg13g2_buf_16 for all of its 2,613 buffers, 123,005 um2 or a
 # tenth of the cell area, and the floorplan check failed at 60.4% utilization (run route-8).
 # sg13g2_buf_8, the clock driver that the specification assumes at the ports, builds the same
 # tree in 66,000 um2 with 0.13 to 0.24 ns more latency after the tree (run route-9b against
-# route-9a); sg13g2_buf_4 at the leaves saved 8,000 um2 more for another 0.3 ns (route-9c).
+# route-9a); sg13g2_buf_4 at the leaves saved 8,200 um2 more for another 0.3 ns (route-9c).
 repair_clock_inverters
 clock_tree_synthesis -buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 -repair_clock_nets \

@@ -330,8 +330,8 @@ foreach name [lsort -unique $overloaded] {
     -buffer_name overload_buffer_${to}_$overload_buffers -net_name overload_net_${to}_$overload_buffers
 }
 
-# The touched nets' new routes cost route-3's ECO 0.11 ns and the first round of the next ECO
-# 0.23 ns against the sizing's own figure, so sizing aims 0.1 ns above zero.
+# The touched nets' new routes cost route-3's ECO 0.11 ns against the sizing's own figure, so
+# sizing aims 0.1 ns above zero.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_buffering -skip_buffer_removal \
   -verbose
 repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -verbose
@@ -381,16 +381,22 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion -congestion_iterations 50 \
   -congestion_report_file $build/reports/${to}_congestion.rpt
 
-# The router's later passes over a few stubborn markers took eight minutes each here, so each
-# route stops after ten passes. Markers left then were long TopMetal1 shorts across strip M
-# between rerouted nets, so the nets of each marker lose their wires and are routed afresh, at
-# most twice.
-#
 # Route-11's first round ended its incremental route over capacity after 50 iterations, and after
 # the antenna repair had routed its diodes the detailed router refused their guides as congested
 # (DRT-0352), while no guide was so marked before the repair. Nets with congested guides are
 # therefore routed again allowing congestion, as every other incremental route here is, and the
 # detailed router, which counts real tracks, takes them.
+#
+# Each detailed route runs the router's full count of passes. Up to route-12 each route stopped
+# after ten passes, and the nets of the markers left then lost their wires and were routed afresh,
+# at most twice. In route-12's first round that made matters worse: the route of the 153 antenna
+# diodes was left with 2 markers after ten passes, at 5 to 6 s a pass, and each fresh route of
+# marker nets, whose incremental global route allows congestion, added markers (2, 17, 14, 20,
+# 26, 29 through the later routes) until the round was stopped after an hour. Among the last were
+# long TopMetal1 shorts across strip M and a Metal4 wire of net7921 laid through the obstruction
+# over u_ts5.conv, which no pass of the detailed router can mend, since its guide runs there.
+# Markers that the full count of passes leaves are written to the stage's summary and stay for
+# the sign-off's layout checks to judge.
 proc route_clean {report} {
   set block [ord::get_db_block]
   set congested {}
@@ -412,23 +418,10 @@ proc route_clean {report} {
     }
     global_route -end_incremental -allow_congestion -congestion_iterations 50
   }
-  detailed_route -output_drc $report -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
-  for {set retry 0} {$retry < 2 && [detailed_route_num_drvs] > 0} {incr retry} {
-    set stream [open $report]
-    set markers [read $stream]
-    close $stream
-    set names [lsort -unique [regexp -all -inline {net:\S+} $markers]]
-    global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -allow_congestion -congestion_iterations 50
-    detailed_route -output_drc $report -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
-  }
+  puts "detailed route starts at [clock format [clock seconds] -format %T -gmt 1]"
+  detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+  puts "detailed route ends at [clock format [clock seconds] -format %T -gmt 1]\
+    with [detailed_route_num_drvs] markers"
 }
 
 # A round that changes nothing and finds no antenna leaves the routes as they are.
@@ -448,15 +441,22 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 
 # The ECO's routes of route-3 left the clock port nets (clk, hclk, tck, whose trunk rule gives
 # their pin segment an end extension of zero) without that segment, and so open at the port,
-# with no marker. Nets on a port that carry a non-default rule are therefore routed afresh last.
+# with no marker. Nets on a port that carry a non-default rule are therefore routed afresh last,
+# in every round that routes anything. Run route-12b's first round routed them afresh only
+# when the repairs touched them or the antenna repair gave them a diode: neither happened to clk,
+# yet its wire went from 58 to 101 pieces through the round's detailed routes, and its extraction
+# had no connection at all, so that the slow corner's parasitics could not be read.
+set port_nets {}
 if {$rerouted} {
-  set port_nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
       lappend port_nets $net
     }
   }
+}
+puts "port nets with a trunk rule routed again: [lmap net $port_nets {$net getName}]"
+if {[llength $port_nets] > 0} {
   global_route -start_incremental
   foreach net $port_nets {
     odb::dbWire_destroy [$net getWire]
@@ -519,6 +519,8 @@ if {$rerouted} {
     global_route -end_incremental -allow_congestion -congestion_iterations 50
     route_clean $drc_report
   }
+}
+if {$rerouted} {
   set violations [detailed_route_num_drvs]
 } else {
   set violations "none, since nothing was routed again"

@@ -89,9 +89,9 @@ set strip_m_lower [expr {$strip_s_top + round($band_l_share * $band_space)}]
 set strip_m_upper [expr {$strip_m_lower + $sp_height + $strip_m_gap}]
 set band_u_bottom [expr {$strip_m_upper + $sp_height}]
 set strip_n_bottom [expr {$height - $tp_height}]
-# Between 600 and 1,000 nets cross strip M between the bands, depending on the placement (1,036
-# in route-4's netlist placed at 45%, nine in ten of them west of u_wt0), and the global route of
-# route-4 overflowed over the western two macros and in the end channels while the end channels
+# About a thousand nets cross strip M between the bands, depending on the placement (1,175 nets
+# with pins on both sides in route-12's routed database, a pin of a strip M macro counted on the
+# side that it faces), and the global route of route-4 overflowed over the western two macros and in the end channels while the end channels
 # were 161.6 um and the gaps 40 um. The end channels keep the plan's 108 um
 # and the gaps, between the crossings, take the rest of the width.
 set end_channel $end_channel_target

@@ -43,7 +43,7 @@ set_global_routing_layer_adjustment TopMetal1 0
 # The router could not clear the last edges at the ends of strip M. With Metal2 at the 0.65
 # reserve of placement, route-5a stopped after 67 iterations with 82 grid edges over capacity, 41
 # of them at the west edge of the west end channel; with 0.5 the same
-# placement stopped after 67 iterations with 14 edges, each one or two wires over, all at the
+# placement stopped after 68 iterations with 14 edges, each one or two wires over, all at the
 # corners of the end channels (the accumulator bus from the lanes to the merge unit at the east
 # end, the ingress data at the west end). Metal2 keeps 0.5 of reserve from here on, and the
 # detailed router, which counts real tracks rather than grid edges, is left the few edges that
@@ -80,11 +80,22 @@ if {$overflow > $overflow_limit} {
 # again. The first round's legalization and the antenna diodes cost the SRAM data pins up to
 # 0.4 ns of hold, which the second round wins back. Repair buffers that land in a strip's gaps,
 # which have no rows, move up to 200 um to the nearest band.
+#
+# The detailed routes of run route-12 lost 0.6 ns against this stage, on the act registers of the
+# operand stage. Their paths run through chains of sg13g2_a22oi_1, the weakest gate with no larger
+# size, each driving a long wire: u_operand_stage.act[104] by _47637_ across strip M, 0.156 pF and
+# 2.05 ns of slew at the slow corner on the global routes, 0.202 pF and 2.62 ns (over the
+# Liberty's 2.507 ns) on the detailed ones, which made its delay 1.62 ns become 2.03 ns. Met here
+# at +0.237 ns, the path went to -0.723 ns. So the design repair keeps the margins that placement
+# keeps (40% of the slew limit, 20% of the capacitance), which buffers such wires, and setup is
+# repaired to 0.1 ns above zero, as after the clock tree. On route-12's tree database (run
+# route-13a) the stage then ends with 4 gate outputs (Y pins) over 1.5 ns of slew at the slow
+# corner against 112, and that path at +0.837 ns.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 40 -cap_margin 20
 foreach round {first second} {
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   global_route -start_incremental
   keep_buffers_off_strip 5_1_grt_$round
@@ -92,8 +103,8 @@ foreach round {first second} {
   global_route -end_incremental -allow_congestion -congestion_iterations 10
   # A margin of 10% left 49 nets over the ratio on the detailed routes. Each antenna iteration
   # routes its nets again, and while edges stay over capacity every such route goes back over
-  # the whole congested region: in route-6, with 14 edges left, the repair ran over three hours
-  # without ending. With edges left over capacity the antennas are therefore left to the ECO
+  # the whole congested region: in route-6, with 14 edges left, the repair was still routing
+  # after 2 hours 10 minutes. With edges left over capacity the antennas are therefore left to the ECO
   # stage, which repairs them on the detailed routes.
   if {$round eq "first" && $overflow == 0} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

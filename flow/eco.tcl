@@ -43,54 +43,13 @@ foreach inst [$block getInsts] {
 # took the first routed database from -1.05 to -0.14 ns in a replay.
 global_route -start_incremental
 
-# A few registers hang on an upper level of the clock tree, hundreds of microns from its buffer,
-# and their clock pins see over 0.3 ns of slew on the routed wires, against the 0.15 ns limit.
-# Each such register moves to the nearest leaf net of its tree that has room under the fanout
-# limit, which clears the long branch. The tree names such a net clknet_7_15_0_clk_regs when it
-# builds from sg13g2_buf_16 and clknet_7_26__leaf_clk_regs from sg13g2_buf_8; route-9 missed the
-# second form, and 17 clock pins kept up to 0.76 ns of slew at typical (0.24 ns on 8 pins of gated
-# byte clocks when its third round was replayed with both, run route-9d).
-set clock_slew_limit 0.15
+# Registers that the tree left on its upper-level nets see up to 0.76 ns of clock slew on the
+# routed wires (route-9). Moving them to leaf nets here took the upper-level net that they left
+# off its route: in run route-12b, clknet_7_27__leaf_clk_regs came back from its new route at
+# 0.573 pF against 0.390 pF, every leaf below it 0.55 ns later, and the round ended at -1.049 ns
+# setup and -0.457 ns hold. Such registers stay where the tree put them.
 set clock_fanout_limit 8
 set rewired {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set old_net [$iterm getNet]
-  if {![regexp {^clknet_\d+_\d+_(?:\d+|_leaf)(_.*)$} [$old_net getName] -> tree]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set best_net NULL
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*$tree" [$inst getName]]} {
-      continue
-    }
-    set leaf_net [[$inst findITerm X] getNet]
-    if {[$leaf_net getITermCount] > $clock_fanout_limit} {
-      continue
-    }
-    lassign [$inst getLocation] leaf_x leaf_y
-    if {![same_side $leaf_y $y]} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best_net eq "NULL" || $distance < $best_distance} {
-      set best_net $leaf_net
-      set best_distance $distance
-    }
-  }
-  if {$best_net eq "NULL"} {
-    continue
-  }
-  puts "clock pin [get_full_name $pin]: [$old_net getName] to [$best_net getName], [ord::dbu_to_microns $best_distance] um"
-  $iterm disconnect
-  $iterm connect $best_net
-  lappend rewired $old_net $best_net
-}
 
 # Sizing cannot mend a register that misses setup on a long wire with nothing left to size, as
 # the read registers of u_ts3.lat did in route-8 (-0.130 ns, the data crossing strip M through

@@ -142,6 +142,87 @@ dict for {span macros} $strips {
 }
 puts "metal5 bridges $bridge_count"
 
+# South strip gaps. The middle macro of the strip on the south edge reaches the south taps only
+# through its bridges, and the band above it drains sideways to the trunk beyond the gap. In the
+# BIST run of route-9 that sideways current ran along a VSS rail shared by two rows of the macro's
+# capture registers, 125.9% of the derated rail current at (1682.94, 203.82). Each VSS bridge of
+# this strip is widened northward, and the TopMetal1 stubs that the trunk pattern leaves in each gap
+# are joined across band L, so the band's straps reach the stubs above strip M's gap.
+set topmetal1 [$tech findLayer TopMetal1]
+set bridge_extra [ord::microns_to_dbu 6]
+set die_south [[$block getDieArea] yMin]
+set gap_joins 0
+dict for {span macros} $strips {
+  lassign $span south north
+  if {[llength $macros] < 3 || $south != $die_south} {
+    continue
+  }
+  set macros [lsort -integer -index 0 $macros]
+  foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+    set gap_west [lindex $west 1]
+    set gap_east [lindex $east 0]
+
+    # wider vss bridges
+    set net [$block findNet VSS]
+    set wider [odb::dbSWire_create $net ROUTED]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box yMax] > $north} {
+          continue
+        }
+        if {[$box xMin] <= $gap_west && [$box xMax] >= $gap_east
+            && [$box xMin] >= $gap_west - $reach && [$box xMax] <= $gap_east + $reach} {
+          odb::dbSBox_create $wider $metal5 [$box xMin] [$box yMax] [$box xMax] \
+            [expr {[$box yMax] + $bridge_extra}] STRIPE
+        }
+      }
+    }
+
+    # stubs joined across band l
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set columns [dict create]
+      set via "NULL"
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMin] < $gap_west || [$box xMax] > $gap_east} {
+            continue
+          }
+          if {[$box isVia]} {
+            set block_via [$box getBlockVia]
+            if {$block_via ne "NULL" && [$block_via getTopLayer] eq $topmetal1} {
+              set via $block_via
+            }
+          } elseif {[$box getTechLayer] eq $topmetal1} {
+            dict lappend columns "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+      dict for {column pieces} $columns {
+        lassign $column x0 x1
+        set pieces [lsort -integer -index 0 $pieces]
+        if {[llength $pieces] < 2 || [lindex $pieces 0 0] >= $north || $via eq "NULL"} {
+          continue
+        }
+        set y0 [lindex $pieces 0 1]
+        set y1 [lindex $pieces 1 0]
+        set join [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $join $topmetal1 $x0 $y0 $x1 $y1 STRIPE
+        incr gap_joins
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box xMin] <= $x0 && [$box xMax] >= $x1
+                && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+              odb::dbSBox_create $join $via [expr {($x0 + $x1) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts "south strip gap joins $gap_joins"
+
 # Block pins stand only on TopMetal1, at the end of each trunk on its tap's edge, in place of
 # the pins that pdngen puts wherever a stripe reaches the boundary. Stripes of the macro grids
 # also lie on TopMetal1 but end inside the die, so they get none.

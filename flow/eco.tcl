@@ -60,7 +60,7 @@ set rewired {}
 # slack at its data pin allow, each less 0.15 ns. The arrivals are the slow corner's, on the
 # routed wires; the repairs below then see the new clock.
 set skew_reach [ord::microns_to_dbu 300]
-set delay_masters [lmap cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+set delay_masters [lmap cell {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
   [ord::get_db] findMaster $cell
 }]
 set delay_master [lindex $delay_masters 0]
@@ -128,8 +128,10 @@ foreach {end_name end_slack} $late_ends {
   # With no such leaf, as for u_ts4.lat.rdata[41] in route-10 (0.776 ns needed, the west
   # branches that had clocked it late kept off strip M by the clock tree stage), the register's
   # own clock pin gets delay cells from its leaf, one after another up to four, each the smallest
-  # of sg13g2_dlygate4sd1_1, 4sd2_1 and 4sd3_1 that is enough, until the arrival is late enough;
-  # the timer reads each cell's delay before its wires are routed.
+  # of sg13g2_buf_1, sg13g2_dlygate4sd1_1, 4sd2_1 and 4sd3_1 that is enough, until the arrival is
+  # late enough; the timer reads each cell's delay before its wires are routed. sg13g2_buf_1 comes
+  # first because route-13's third round found u_ts3.conv.u_collar.bist_stat[6] needing 0.070 ns
+  # with room for 0.117 ns, less than the smallest delay gate gives, and left it 2.3 ps short.
   if {$best eq "NULL"} {
     set shift 0.0
     set source_net $old_net
@@ -195,10 +197,15 @@ set check_report $build/reports/${to}_electrical_before.txt
 report_check_types -max_capacitance -max_slew -max_count 1000 -digits 4 > $check_report
 set stream [open $check_report]
 set overloaded {}
+set macro_inputs {}
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^(\S+/\S+)\s+([\d.]+)\s+[\d.]+\s+(-?[\d.]+) \((?:VIOLATED|MET)\)} $line -> name limit slack] \
     && $slack < 0.02 * $limit} {
     set pin [get_pins $name]
+    if {[get_property $pin direction] eq "input" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macro_inputs $name
+      continue
+    }
     if {[get_property $pin direction] eq "input"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
@@ -285,6 +292,21 @@ foreach name [lsort -unique $overloaded] {
   incr overload_buffers
   puts "$name ($master): buffer at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name overload_buffer_${to}_$overload_buffers -net_name overload_net_${to}_$overload_buffers
+}
+
+# An SRAM input allows less slew than the cells do (0.595 ns at slow), and a stronger driver
+# at the far end of the wire does not mend it: route-13's second round put an sg13g2_buf_4 beside
+# the sg13g2_buf_16 that drove u_ts3.lat.u_macro/A_BIST_ADDR[2], its third round sized that to
+# sg13g2_buf_8, and the sign-off still read 0.643 ns there. Such a pin gets a buffer of its own
+# beside it instead.
+foreach name [lsort -unique $macro_inputs] {
+  set pin [get_pins $name]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  incr overload_buffers
+  puts "$name (macro input): buffer at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name overload_buffer_${to}_$overload_buffers -net_name overload_net_${to}_$overload_buffers
 }

@@ -195,7 +195,8 @@ physical flow by their run record.
      - serious
      - A tree load whose connection must cross a macro moves to a net of its own tree on its own
        side (specification, section Clock tree).
-     - route-10a (port registers over 0.5 ns from 8 to 1 on the global routes); no sign-off since
+     - route-10a (port registers over 0.5 ns from 8 to 1 on the global routes); route-13's sign-off
+       (1 of 283 over, 0.671 ns, in lane 13's slot 3)
    * - R24
      - The tile-stack reads (6.4 to 6.7 ns from clock to DOUT at slow) close only by skew, and
        with the tree off strip M no leaf near the read registers of ``u_ts4.lat`` arrived late
@@ -209,7 +210,7 @@ physical flow by their run record.
        against 300 fF that the sign-off extraction failed.
      - minor
      - The ECO reads the pins nearest their limits and takes those within 2%.
-     - route-10's first ECO round (sized to sg13g2_sdfrbpq_2); no sign-off since
+     - route-13's sign-off (no pin over its capacitance limit)
    * - R26
      - The static drop solver ties each cell's supply pin to one node, so current runs along the
        Metal1 rails through the pin fingers, and one 0.26 um rail segment read 125.9% of the
@@ -224,3 +225,32 @@ physical flow by their run record.
      - minor
      - None yet; the trunk is not drawn as planned wiring.
      - clock_trunk_width (fails)
+   * - R28
+     - The ECO routed the nets of leftover markers afresh with congestion allowed, and each such
+       route added markers (route-12: 14 to 34 after an hour), among them a wire laid through a
+       macro's obstruction along its guide.
+     - serious
+     - Each detailed route runs the router's full passes and no marker net is routed afresh.
+     - route-12b and route-13 (every detailed route of the first rounds ends with no marker)
+   * - R29
+     - Gates with no larger size (sg13g2_a22oi_1) drove long wires at over 2 ns of slew, which
+       the global routes rated within the Liberty limit and the detailed routes did not, so the
+       detailed route lost 0.6 ns against the global route stage.
+     - serious
+     - The global route stage repairs the design with placement's slew and capacitance margins,
+       and setup to +0.1 ns.
+     - route-13a and route-13 (loss 0.101 ns)
+   * - R30
+     - Moving a register off an upper-level clock net in the ECO routes that net afresh, and its
+       new route came back at 0.573 pF against 0.390 pF, every leaf below it 0.55 ns later.
+     - serious
+     - Such registers stay where the tree put them; their clock-pin slew stays with the tree.
+     - route-12b (the fault), route-13 (first round without it)
+   * - R31
+     - Band L above the middle macro of strip S drains sideways along a Metal1 rail that two
+       rows of capture registers share, since nothing joins the gap stubs across the band.
+     - moderate
+     - The south strip's VSS bridges are 6 um wider and its gap stubs are joined across band L
+       (probe on route-9's database: 125.9% to 84.0% in BIST).
+     - route-14 reached the detailed route with it (17 markers on one net under a strip M trunk,
+       not traced); no sign-off yet

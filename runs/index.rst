@@ -641,6 +641,96 @@ judged on route-3's layout are in the power grid record.
      - 0
      - 57.8%
      -
+   * - route-12b
+     - 33876f3
+     - first ECO round
+     - -1.049
+     - -11.905
+     - -0.457 fast
+     - 0
+     - 0
+     - 57.9%
+     -
+   * - route-13a
+     - 33876f3
+     - global route stage on route-12's tree
+     - -0.244
+     - -0.598
+     - +0.051 fast
+     - 0
+     - not reached
+     - 58.0%
+     -
+   * - route-13
+     - 33876f3
+     - global route stage
+     - -0.244
+     - -0.598
+     - +0.051 fast
+     - 0
+     - not reached
+     - 58.0%
+     -
+   * - route-13
+     - 33876f3
+     - detailed route
+     - -0.345
+     - -2.627
+     - -0.033 fast
+     - 0
+     - 0
+     - 58.0%
+     -
+   * - route-13
+     - 3472cb5
+     - first ECO round
+     - -0.037
+     - -0.053
+     - +0.014 fast
+     - 0
+     - 0
+     - 58.0%
+     -
+   * - route-13
+     - 3472cb5
+     - final, sign-off (setup at slow, hold at fast)
+     - -0.002
+     - -0.002
+     - +0.009 fast
+     - 0
+     - 0 / 0
+     - 58.0%
+     - 45,616
+   * - route-13b
+     - 62d40ee
+     - fourth ECO round, replayed
+     - +0.022
+     - 0
+     - +0.024 fast
+     - 0
+     - 0
+     - 58.0%
+     -
+   * - route-14
+     - 2047321
+     - global route stage
+     - +0.093
+     - 0
+     - +0.050 fast
+     - 0
+     - not reached
+     - 57.7%
+     -
+   * - route-14
+     - 2047321
+     - detailed route
+     - -0.323
+     - -1.754
+     - -0.016 fast
+     - 0
+     - 17
+     - 57.7%
+     -
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -654,5 +744,7 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-9 is the latest run with a final database and a sign-off verdict. Route-10, route-11 and route-12
-were stopped in their first ECO rounds and have no final database.
+Route-13 is the latest run with a final database and a sign-off verdict; its final row gives the
+sign-off's figures, and the rows before it the flow's. Route-10, route-11, route-12 and route-12b
+were stopped in their first ECO rounds and have no final database, and route-14 stopped after
+its detailed route; its short record is a section of route-13's.

@@ -40,3 +40,32 @@ nets afresh did not remove them: shorts on TopMetal1 between nets crossing strip
 wire of ``net7921`` over ``u_ts5.conv.u_macro``, through the global route's obstruction and a VSS
 strap of the macro grid. The run was stopped there, over an hour into the round, when the
 session ended. There is no final database, sign-off verdict or layout picture of this run.
+
+Route-12b: the first ECO round without fresh routes of marker nets
+------------------------------------------------------------------
+
+Run route-12b continued route-12's build from its routed database with the ECO of commit 33876f3
+(full router passes, no fresh route of marker nets; earlier stages' inputs unchanged). Its first
+attempt routed the clock port nets afresh only when touched, and its extraction then held ``clk``
+with no connection, so the slow corner's parasitics could not be read. With the port nets routed
+afresh in every round, the round ended in 2,809 s with no marker after five detailed routes (10
+threads, beside route-13):
+
+=====================================  ================  =======
+detailed route                         markers at end    minutes
+=====================================  ================  =======
+after the repairs                      0                 6.7
+first antenna repair (153 diodes)      0                 16.8
+second antenna repair (8 diodes)       0                 9.5
+clock port nets (clk, hclk, tck)       0                 5.4
+port diodes (clk, hclk)                0                 5.4
+=====================================  ================  =======
+
+Timing got worse, not better: -1.049 ns setup at slow (-0.723 ns before the round), -0.420 ns
+hold at slow and -0.457 ns at fast (-0.042 ns). The launch clock of
+``u_operand_stage.byte_hot[49]`` came 0.69 ns later than before the round. Tracing its tree
+showed every buffer down to ``clkbuf_7_27__f_clk_regs`` within 17 ps of before, and its output
+net ``clknet_7_27__leaf_clk_regs`` at 0.573 pF against 0.390 pF: the clock slew repair had moved
+``u_operand_stage.byte_hot[42]`` from that upper-level net to a leaf, and the fresh route of the
+net it left came back longer. Commit 3472cb5 therefore leaves such registers where the tree put
+them. The run was stopped after its first round.

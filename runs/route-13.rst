@@ -90,6 +90,9 @@ DRC, LVS, antenna     no marker, clean, no net over the ratio                   
 static IR drop        0.716% VSS, 0.684% VDD in BIST (139.0 mW)                       0.751%
 ====================  ==============================================================  ==========
 
+The worst setup and hold path of each mode at the slow and fast corners, cut from the sign-off's
+timing reports, are in route-13-paths.txt beside this record.
+
 Both clock misses sit on the gated byte clocks of lane 13's slot 3
 (``u_operand_stage.g_lane_load[13].g_slot[3]``); their cause was not traced on this run. The
 record's figures were renewed from this database (``--record`` on placement, exceptions and

@@ -28,8 +28,8 @@ Closed:
 - The testbench: all 15 sign-off bench items, coverage 97.7% of lines and 97.5% of branches,
   mutants 28 of 30 and 16 of 20 in control; each survivor has a written argument in the bench's
   record.
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 2047321, 16
-  minutes at 4 jobs and 4 threads beside a build).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commits 2047321 and
+  62d40ee, 16 minutes at 4 jobs and 4 threads beside a build; later commits change records only).
 - Routability: no edge over capacity after the first global route, antennas repaired before the
   detailed route, and every detailed route of route-13, ECO rounds included, ends with no marker.
 - Timing loss from global to detailed route: 0.101 ns on route-13 against 0.600 ns on route-12,

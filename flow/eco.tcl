@@ -354,6 +354,9 @@ foreach net $rewired {
   dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
+  if {[$net getWireType] eq "FIXED"} {
+    error "the repairs touched the drawn trunk $name"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -382,6 +385,9 @@ proc route_clean {report} {
   set block [ord::get_db_block]
   set congested {}
   foreach net [$block getNets] {
+    if {[$net getWireType] eq "FIXED"} {
+      continue
+    }
     foreach guide [$net getGuides] {
       if {[$guide isCongested]} {
         lappend congested $net
@@ -426,12 +432,14 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 # in every round that routes anything. Run route-12b's first round routed them afresh only
 # when the repairs touched them or the antenna repair gave them a diode: neither happened to clk,
 # yet its wire went from 58 to 101 pieces through the round's detailed routes, and its extraction
-# had no connection at all, so that the slow corner's parasitics could not be read.
+# had no connection at all, so that the slow corner's parasitics could not be read. A trunk
+# that the global route stage drew is fixed, so it keeps its wire.
 set port_nets {}
 if {$rerouted} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"
+        && [$net getWireType] ne "FIXED"} {
       lappend port_nets $net
     }
   }

@@ -40,6 +40,41 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $top_metal]
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_global_routing_layer_adjustment TopMetal1 0
 
+# A VDD trunk stands 2 um from its VSS trunk, and a track that falls in that gap counted for the
+# global router, which took it across strip M in route-14 (net _32871_ at x = 828.2 um, between
+# the trunks at 806.64 to 827.64 and 829.64 to 850.64 um). No TopMetal1 wire fits there, so the
+# detailed router laid that net on Metal4 through the macro obstructions instead, with 17 markers.
+# Every gap between supply wires narrower than a wire and its two spacings is blocked.
+set supply_boxes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+        lappend supply_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set narrow_gap [expr {3 * [$top_metal getWidth]}]
+set gaps 0
+foreach west $supply_boxes {
+  lassign $west west_x1 west_y1 west_x2 west_y2
+  foreach east $supply_boxes {
+    lassign $east east_x1 east_y1 east_x2 east_y2
+    set gap [expr {$east_x1 - $west_x2}]
+    set low [expr {max($west_y1, $east_y1)}]
+    set high [expr {min($west_y2, $east_y2)}]
+    if {$gap > 0 && $gap < $narrow_gap && $high > $low} {
+      odb::dbObstruction_create $block $top_metal $west_x2 $low $east_x1 $high
+      incr gaps
+    }
+  }
+}
+puts "narrow gaps between TopMetal1 supply wires blocked: $gaps"
+
 # The router could not clear the last edges at the ends of strip M. With Metal2 at the 0.65
 # reserve of placement, route-5a stopped after 67 iterations with 82 grid edges over capacity, 41
 # of them at the west edge of the west end channel; with 0.5 the same
@@ -122,6 +157,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 check_placement -verbose
 check_antennas -report_file $build/reports/5_1_grt_antennas.txt
+
+# The trunks are drawn last, since the antenna repair stops (ANT-0008) on a design in which only
+# they are routed.
+source flow/clock_trunks.tcl
+draw_clock_trunks 5_1_grt
 
 write_db $build/5_1_grt.odb
 

@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it. T
 counts against the floorplan, timing and power budgets, and the hazards of the design across resets
 and modes. Every fault that could be shown with a failing case is listed below with its fix and the
 test or run that covers it. R1 to R15 come from the first pass. R16 to R20 come from a second pass
-over the plan and the requirements after those fixes. R21 to R27 are faults of the physical plan
+over the plan and the requirements after those fixes. R21 to R32 are faults of the physical plan
 that the runs of the back end showed. Testbench runs are named as in the testbench, and runs of the
 physical flow by their run record.
 
@@ -223,8 +223,10 @@ physical flow by their run record.
      - The router reaches the input pins of the first clock buffers, and the ECO's diodes on the
        clock ports, by Metal2 stubs of minimum width outside the cells, below the trunk rule.
      - minor
-     - None yet; the trunk is not drawn as planned wiring.
-     - clock_trunk_width (fails)
+     - The global route stage draws each trunk at its rule's width from the port to a stack of
+       double-cut vias on the first buffer's pin, joined on Metal4 so that it needs no diode, and
+       fixes it, so that neither the detailed router nor the ECO routes it again.
+     - clock_trunk_width on route-16's detailed route (0 narrow wires)
    * - R28
      - The ECO routed the nets of leftover markers afresh with congestion allowed, and each such
        route added markers (route-12: 14 to 34 after an hour), among them a wire laid through a
@@ -252,5 +254,13 @@ physical flow by their run record.
      - moderate
      - The south strip's VSS bridges are 6 um wider and its gap stubs are joined across band L
        (probe on route-9's database: 125.9% to 84.0% in BIST).
-     - route-14 reached the detailed route with it (17 markers on one net under a strip M trunk,
-       not traced); no sign-off yet
+     - route-16
+   * - R32
+     - The VDD and VSS trunks of a pair stand 2 um apart on TopMetal1, and the global router counted
+       a track in that gap, where no TopMetal1 wire fits. It sent a net across strip M there, and
+       the detailed router laid it on Metal4 through the macro obstructions (route-14 and route-15:
+       17 markers on ``_32871_`` at x = 828.2 um).
+     - serious
+     - The global route stage blocks every gap between TopMetal1 supply wires narrower than a wire
+       and its two spacings (24 gaps).
+     - route-16 (no marker after the detailed route)

@@ -874,9 +874,15 @@ Clock tree
 ==========
 
 ``clk`` enters on the west edge at mid-height, in the west end channel of strip M. The trunk, from
-the port to the first buffer level, runs on a non-default rule of twice the minimum width and
-spacing: Metal3 from the port, then Metal4 up the channel to a first buffer in band U and down to a
-first buffer in band L. Below those buffers the tree builder places the leaves with a maximum fanout
+the port to the first buffer, carries a non-default rule of twice the minimum width and spacing
+(0.4 um and 0.42 um on Metal2 to Metal5), and it is drawn by the global route stage rather than
+routed, since the detailed router narrows such a wire to the layer's minimum width near the pins it
+enters. It runs on Metal3 from the port for 5 um, on Metal4 up the channel to the row of the first
+buffer (an sg13g2_buf_16 just north of strip M), and along that row on Metal3. The last 3 um are a
+Metal4 bridge onto a stack of double-cut vias on the buffer's input pin, so that no long piece is
+tied to the gate before Metal4 is made and the antenna rule holds without a diode. The trunk is a
+fixed wire that neither the detailed router nor the ECO touches, and its buffer keeps its place and
+size. Below that buffer the tree builder places the leaves with a maximum fanout
 of 8, the Liberty limit, and builds the tree from sg13g2_buf_8, the clock driver assumed at the
 ports; its own choice, sg13g2_buf_16 throughout, took a tenth of the cell area. The tree builder
 places its branch points as if the core were open, while routes cross strip M only on TopMetal1 or
@@ -887,4 +893,5 @@ read path margin into its capture register.
 
 ``hclk`` enters on the south edge among the AHB pins and serves the AHB slave in band L. ``tck``
 enters on the west edge in band L beside the TAP. Their trees use the same fanout limit, and their
-trunks use the same non-default rule.
+trunks are drawn in the same way: hclk on Metal2 north from its port to the row of its first buffer
+and then on Metal3 along it, tck like clk.

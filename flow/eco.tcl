@@ -10,6 +10,16 @@ source flow/layer_rc.tcl
 source flow/strip_sides.tcl
 set block [ord::get_db_block]
 
+# The clock trunks that the global route stage drew are nets of fixed wire type. The antenna
+# repair builds a wire from the guides of every net whose type is not ROUTED, and on a trunk,
+# which has its wire, it stopped (ANT-0016, route-16's first round). Their nets therefore take
+# the type ROUTED; their paths stay fixed, which is what the detailed router reads.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [$net getWireType] eq "FIXED"} {
+    $net setWireType ROUTED
+  }
+}
+
 # a clock pin moves only to a leaf on its own side of strip M
 lassign [strip_m_span] strip_low strip_high
 proc same_side {y1 y2} {
@@ -354,7 +364,7 @@ foreach net $rewired {
   dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
-  if {[$net getWireType] eq "FIXED"} {
+  if {[$net isDoNotTouch]} {
     error "the repairs touched the drawn trunk $name"
   }
   set wire [$net getWire]
@@ -385,7 +395,7 @@ proc route_clean {report} {
   set block [ord::get_db_block]
   set congested {}
   foreach net [$block getNets] {
-    if {[$net getWireType] eq "FIXED"} {
+    if {[$net isDoNotTouch]} {
       continue
     }
     foreach guide [$net getGuides] {
@@ -439,7 +449,7 @@ if {$rerouted} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"
-        && [$net getWireType] ne "FIXED"} {
+        && ![$net isDoNotTouch]} {
       lappend port_nets $net
     }
   }

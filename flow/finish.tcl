@@ -13,8 +13,19 @@ set fillers [lsort -unique $fillers]
 filler_placement $fillers
 check_placement -verbose
 
-# supplies of every added cell
+# supplies of every added cell. global_connect passes over dont-touch cells, which left the first
+# buffers of the drawn clock trunks with no supply (route-16), so the flag is lifted meanwhile.
+set untouched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas -report_file $build/reports/6_final_antennas.txt

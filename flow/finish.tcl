@@ -30,13 +30,49 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas -report_file $build/reports/6_final_antennas.txt
 
+# The drawn clock trunks lie under obstructions of their own, which kept the routers off them, and
+# the router's checker reads a wire inside an obstruction as a short (route-16's sign-off, 16 on
+# clk, hclk and tck), so those obstructions go before the database is written.
+set block [ord::get_db_block]
+set trunk_boxes {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin [$net getWire]
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend trunk_boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+set cleared 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  foreach trunk_box $trunk_boxes {
+    lassign $trunk_box layer x1 y1 x2 y2
+    if {[$box getTechLayer] eq $layer && [$box xMin] < $x2 && [$box xMax] > $x1
+        && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      odb::dbObstruction_destroy $obstruction
+      incr cleared
+      break
+    }
+  }
+}
+puts "obstructions over the clock trunks removed: $cleared"
+
 write_db $build/6_final.odb
 write_verilog -remove_cells $fillers $build/6_final.v
 
 # The keep-out's routing obstructions, the placement blockages and the lane region stay in the
 # database but not in the DEF, which serves only the stream, so that the stream gets no shapes
 # or warnings from them.
-set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }

@@ -254,7 +254,7 @@ physical flow by their run record.
      - moderate
      - The south strip's VSS bridges are 6 um wider and its gap stubs are joined across band L
        (probe on route-9's database: 125.9% to 84.0% in BIST).
-     - route-16
+     - route-16 (em_derated passes, Metal1 76.9% in BIST, worst wire 88.3% on Metal5)
    * - R32
      - The VDD and VSS trunks of a pair stand 2 um apart on TopMetal1, and the global router counted
        a track in that gap, where no TopMetal1 wire fits. It sent a net across strip M there, and

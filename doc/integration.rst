@@ -650,13 +650,10 @@ out after exactly the chain's length.
 Not checked
 ===========
 
-* Route-9's sign-off left four items open. The ``clk`` port registers see their clock up to
-  0.734 ns from the mean at the slow corner (28 of 283 over 0.5 ns), and 17 clock pins see up to
-  758.1 ps of slew at typical against 150 ps. ``u_ts3.conv.rdata[40]/Q`` drives 300.5 fF against
-  its 300 fF limit. The first ``clk`` and ``hclk`` buffers are reached by Metal2 stubs of minimum
-  width, below the trunk rule. One Metal1 segment exceeds the derated current limit in BIST.
-  Later commits address the clocks and the 300.5 fF pin, and no clean checkout of them has reached
-  sign-off.
+* Route-16's sign-off (commit 1d190e7) left one item open: 2 of 8,351 clock pins see more than
+  150 ps of slew at typical, the worst 272.51 ps at ``u_wt0.rdata[42]``. Port skew, slack,
+  capacitance and slew pass there, and the clock trunks are drawn at their rule. The figures of this
+  note other than those of that run are route-9's, as its first section says.
 * Power is computed at the typical corner only, with the SRAMs' typical power tables and activity
   from a simulation without cell delays, so glitch power and leakage at 125 C are left out. The
   drop is static. No dynamic drop was computed.

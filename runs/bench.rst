@@ -94,6 +94,25 @@ load average near 5. The same run gave these figures::
     figures: bench_cycles=7.0152e+05 bench_p3_pixel_cycles=365.03 bench_halo_recompute_pct=22.37
              bench_bist_cycles=20520
 
+Run time
+--------
+
+The bench is held to 40 s and took 45 s in route-13's sign-off, beside the other checks. A profile
+of the sign-off's own Verilator build (its command line from the tool's build log, run under
+cachegrind) puts the cost in the RTL's 448 byte clock gates. Each time step takes about 3.7
+trigger passes over some 576 event bits, 448 of them gated clocks, and checks about 1,400 event
+conditions, each of those about a third of the instructions, and evaluates the gates' latches
+twice, about a fifth. The testbench's own code (models, messages, queues) is under 2%. A step costs about the same idle or busy, at roughly three steps a clk cycle.
+
+A testbench change that drives the reset and test-mode pins from processes of their own, so that
+the latches are evaluated again only when a pin changes, and that replaces the AHB master's wait on
+the falling hclk edge by an event raised only while a transfer is collected, executed 9.0% fewer
+instructions in ``workload``, 8.3% in ``ahb`` and 8.6% in ``stalls``, with every log line and figure
+unchanged. That would bring 45 s to about 41 s, still over the bound, and it was not applied,
+since it changes the order of events at the DUT's reset pins in every run, gate simulation and
+the mutants included, for a gain that does not meet the bound. The rest of the cost is the gate
+structure times the number of time steps, which the testbench does not set.
+
 Surviving mutants
 -----------------
 

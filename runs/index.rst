@@ -731,6 +731,66 @@ judged on route-3's layout are in the power grid record.
      - 17
      - 57.7%
      -
+   * - route-15
+     - 7f94d3c
+     - global route stage
+     - +0.093
+     - 0
+     - +0.050 fast
+     - 0
+     - not reached
+     - 57.7%
+     - 
+   * - route-15
+     - 7f94d3c
+     - detailed route
+     - -0.323
+     - -1.754
+     - -0.016 fast
+     - 0
+     - 17
+     - 57.7%
+     - 
+   * - route-16
+     - f31bd3c
+     - global route stage
+     - -0.353
+     - -3.041
+     - +0.050 fast
+     - 0
+     - not reached
+     - 57.7%
+     - 
+   * - route-16
+     - f31bd3c
+     - detailed route
+     - -0.879
+     - -11.886
+     - -0.101 fast
+     - 0
+     - 0
+     - 57.7%
+     - 
+   * - route-16
+     - 4876aea
+     - first ECO round
+     - -0.019
+     - -0.021
+     - +0.006 fast
+     - 0
+     - 0
+     - 57.7%
+     - 
+   * - route-16
+     - 4876aea
+     - final (1d190e7), sign-off (setup at slow, hold at fast)
+     - +0.033
+     - 0
+     - +0.021 fast
+     - 0
+     - 0 / 0
+     - 57.7%
+     - 45,616
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -744,7 +804,8 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-13 is the latest run with a final database and a sign-off verdict; its final row gives the
-sign-off's figures, and the rows before it the flow's. Route-10, route-11, route-12 and route-12b
+Route-16 is the latest run with a final database and a sign-off verdict; its final row gives the
+sign-off's figures, and the rows before it the flow's. Route-15 was stopped after its detailed
+route, and its short record is a section of route-16's. Route-10, route-11, route-12 and route-12b
 were stopped in their first ECO rounds and have no final database, and route-14 stopped after
 its detailed route; its short record is a section of route-13's.

@@ -165,3 +165,8 @@ wire in BIST is now a Metal5 strap by the south tap::
     CHECK em_derated PASS                       (BIST; the workload run: 77.4%, Metal1)
 
 The workload's static drop is 0.525% on VDD and 0.541% on VSS.
+
+``make handoff`` on the final database of commit 1d190e7 built every view and passed its checks
+(the abstract's pins and obstructions, the keep-out clear in the GDS). The timing models agree with
+the block's flat timing on the eight port paths within 0.042 ns without derating; with 5% OCV,
+which the models leave out, they read up to 0.318 ns more setup slack.

@@ -20,4 +20,4 @@ fpn,power_mw,138.199
 fpn,setup_slack_ns,-0.130254
 fpn,synth_cells,55076
 fpn,timed_endpoints,79710
-fpn,wire_length_um,6.3057e+06
+fpn,wire_length_um,6.10459e+06

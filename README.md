@@ -31,8 +31,8 @@ Closed:
 - The testbench: all 15 sign-off bench items, coverage 97.7% of lines and 97.5% of branches,
   mutants 28 of 30 and 16 of 20 in control; each survivor has a written argument in the bench's
   record.
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 6991736, 16
-  minutes at 4 jobs and 4 threads beside a build).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 9edcbee, 19
+  minutes at 4 jobs and 4 threads beside other runs; later commits change records only).
 - Routability: no edge over capacity after the first global route, antennas repaired before the
   detailed route, and every detailed route of route-16, ECO rounds included, ends with no marker.
   TopMetal1 gaps between supply trunks no longer count as tracks (route-14 and route-15: 17

@@ -100,6 +100,8 @@ set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Resets assert asynchronously and are released through the synchronizer of
 # their own domain, so only their delay is bounded, to one period of that clock.
+# rst_n also enters the weight store's reset synchronizer as data, since that
+# reset asserts on a clk edge too, and the same bound covers it.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period

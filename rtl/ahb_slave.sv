@@ -108,6 +108,8 @@ module ahb_slave #(
   logic       abort_now;
   logic       done_now;
   logic       busy_next;
+  logic [7:0] width_setting;
+  logic [7:0] height_setting;
   logic [7:0] width_next;
   logic [7:0] height_next;
   logic [1:0] irq_enable_next;
@@ -117,8 +119,8 @@ module ahb_slave #(
   assign abort_now = busy && !core_ready;
   assign done_now = busy && core_ready && (settle == 2'd2);
   assign busy_next = start_now || (busy && !abort_now && !done_now);
-  assign width_next = write_frame ? ahb_hwdata[7:0] : frame_width;
-  assign height_next = write_frame ? ahb_hwdata[23:16] : frame_height;
+  assign width_next = write_frame ? ahb_hwdata[7:0] : width_setting;
+  assign height_next = write_frame ? ahb_hwdata[23:16] : height_setting;
   assign irq_enable_next = write_irq_enable ? ahb_hwdata[1:0] : irq_enable;
   assign irq_status_next = (irq_status & ~(write_irq_status ? ahb_hwdata[1:0] : 2'b00)) | {abort_now, done_now};
 
@@ -297,8 +299,8 @@ module ahb_slave #(
   // settings, frame control and interrupt
   always_ff @(posedge hclk or negedge hresetn_sync) begin
     if (!hresetn_sync) begin
-      frame_width <= 8'd160;
-      frame_height <= 8'd90;
+      width_setting <= 8'd160;
+      height_setting <= 8'd90;
       irq_enable <= '0;
       irq_status <= '0;
       ahb_irq <= 1'b0;
@@ -307,8 +309,8 @@ module ahb_slave #(
       seen_active <= 1'b0;
       settle <= '0;
     end else begin
-      frame_width <= width_next;
-      frame_height <= height_next;
+      width_setting <= width_next;
+      height_setting <= height_next;
       irq_enable <= irq_enable_next;
       irq_status <= irq_status_next;
       ahb_irq <= |(irq_status & irq_enable);
@@ -327,6 +329,15 @@ module ahb_slave #(
       end else if (seen_active && !active_sync) begin
         settle <= settle + 2'd1;
       end
+    end
+  end
+
+  // the core's copy of the frame size, which hresetn leaves alone because a start request may
+  // still be in the core's synchronizer when the settings reset
+  always_ff @(posedge hclk) begin
+    if (start_now) begin
+      frame_width <= width_next;
+      frame_height <= height_next;
     end
   end
 

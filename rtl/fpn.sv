@@ -55,6 +55,18 @@ module fpn #(
     .rst_n_out(core_rst_n)
   );
 
+  // the weight macros keep their contents through rst_n, so their inputs may change only on a clk edge
+  logic weight_rst_n;
+
+  reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_weight_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(weight_rst_n)
+  );
+
   reset_sync u_hclk_reset (
     .clk(hclk),
     .rst_n(hresetn),
@@ -137,6 +149,7 @@ module fpn #(
   // memory bist
   logic                host_busy;
   logic                bist_req;
+  logic                bist_ack;
   fpn_pkg::bist_cmd_t  bist_cmd;
   fpn_pkg::bist_stat_t bist_stat [12];
   fpn_pkg::bist_stat_t bist_result [12];
@@ -148,7 +161,7 @@ module fpn #(
     .jtag_tdi(jtag_tdi),
     .jtag_tdo(jtag_tdo),
     .bist_req(bist_req),
-    .bist_busy(bist_busy),
+    .bist_ack(bist_ack),
     .bist_done(bist_done),
     .bist_result(bist_result)
   );
@@ -158,6 +171,7 @@ module fpn #(
     .rst_n(core_rst_n),
     .bist_req(bist_req),
     .core_idle(scheduler_idle & ~host_busy),
+    .bist_ack(bist_ack),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_cmd(bist_cmd),
@@ -443,7 +457,7 @@ module fpn #(
 
   weight_store u_weight_store (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(weight_rst_n),
     .core_idle(scheduler_idle & ~bist_busy),
     .host_busy(host_busy),
     .stream_start(stream_start),

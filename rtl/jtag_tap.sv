@@ -5,7 +5,7 @@ module jtag_tap (
   input  logic                jtag_tdi,
   output logic                jtag_tdo,
   output logic                bist_req,
-  input  logic                bist_busy,
+  input  logic                bist_ack,
   input  logic                bist_done,
   input  fpn_pkg::bist_stat_t bist_result [12]
 );
@@ -86,17 +86,17 @@ module jtag_tap (
   end
 
   // bist handshake with clk
-  logic busy_sync;
+  // the acknowledge counts as high after trst_n until its synchronizer shows the real level
+  logic ack_sync;
   logic done_sync;
-  logic done_last;
 
   sync_2ff #(
-    .RESET_VALUE(1'b0)
-  ) u_busy_sync (
+    .RESET_VALUE(1'b1)
+  ) u_ack_sync (
     .clk(tck),
     .rst_n(trst_n_sync),
-    .d(bist_busy),
-    .q(busy_sync)
+    .d(bist_ack),
+    .q(ack_sync)
   );
 
   sync_2ff #(
@@ -113,15 +113,18 @@ module jtag_tap (
   logic                   running_captured;
   logic                   start;
   logic                   run_pending;
+  logic                   acked;
   logic                   copy;
   logic [STATUS_BITS-1:0] status;
   logic [STATUS_BITS-2:0] results;
 
-  // a run goes on while the request is up or the core reports busy, also across trst_n, and a
-  // start is taken only if the capture of the same scan saw no run
-  assign running = bist_req | busy_sync;
+  // a run goes on while the request or the acknowledge is up, also across trst_n, and a start is
+  // taken only if the capture of the same scan saw no run. The acknowledge stays up until the
+  // request has dropped and the run has ended, so its fall ends the handshake whatever tck did
+  // meanwhile, and done tells a finished run from one cut by rst_n
+  assign running = bist_req | ack_sync;
   assign start = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr[0] && !running_captured;
-  assign copy = run_pending && done_sync && !done_last;
+  assign copy = run_pending && acked && !ack_sync && done_sync;
 
   for (genvar i = 0; i < 12; i++) begin : g_result
     fpn_pkg::bist_stat_t result;
@@ -132,23 +135,24 @@ module jtag_tap (
 
   always_ff @(posedge tck or negedge trst_n_sync) begin
     if (!trst_n_sync) begin
-      done_last <= 1'b0;
       bist_req <= 1'b0;
       run_pending <= 1'b0;
+      acked <= 1'b0;
       running_captured <= 1'b1;
       status <= '0;
     end else begin
-      done_last <= done_sync;
       if ((state == CAPTURE_DR) && (instruction == IR_MBIST_CTRL)) begin
         running_captured <= running;
       end
       if (start) begin
         bist_req <= 1'b1;
         run_pending <= 1'b1;
+        acked <= 1'b0;
         status <= '0;
       end else begin
-        if (busy_sync) begin
+        if (ack_sync) begin
           bist_req <= 1'b0;
+          acked <= 1'b1;
         end
         // results are clk registers held while done is high, so the synchronized done qualifies them
         if (copy) begin

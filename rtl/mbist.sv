@@ -3,6 +3,7 @@ module mbist (
   input  logic                rst_n,
   input  logic                bist_req,
   input  logic                core_idle,
+  output logic                bist_ack,
   output logic                bist_busy,
   output logic                bist_done,
   output fpn_pkg::bist_cmd_t  bist_cmd,
@@ -19,13 +20,14 @@ module mbist (
   } state_t;
 
   // start request from tck
+  // the request counts as high through rst_n, so one left high across it starts nothing
   logic req_sync;
   logic req_last;
   logic req_rise;
   logic pending;
 
   sync_2ff #(
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_req_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -66,10 +68,12 @@ module mbist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_last <= 1'b0;
+      req_last <= 1'b1;
       pending <= 1'b0;
+      bist_ack <= 1'b1;
     end else begin
       req_last <= req_sync;
+      bist_ack <= req_sync | pending | bist_busy;
       if (req_rise) begin
         pending <= 1'b1;
       end else if (state == WAIT && core_idle) begin

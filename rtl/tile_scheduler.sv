@@ -204,7 +204,7 @@ module tile_scheduler #(
           end
         end
         FETCH_WALK: begin
-          if (quad_y >= quads_y) begin
+          if ((quad_y >= quads_y) || (quads_x == '0)) begin
             fetch <= FETCH_DONE;
           end else if (walk_skip) begin
             if (walk_last) begin

@@ -215,16 +215,17 @@ module weight_store (
       host_write <= 1'b0;
       host_half <= 1'b0;
       host_macro <= '0;
-      wt_rdata <= '0;
-    end else begin
-      if (take) begin
-        host_write <= wt_write;
-        host_half <= wt_addr[0];
-        host_macro <= wt_addr[11:10];
-      end
-      if (host_3 && !host_write) begin
-        wt_rdata <= host_half ? host_data[63:32] : host_data[31:0];
-      end
+    end else if (take) begin
+      host_write <= wt_write;
+      host_half <= wt_addr[0];
+      host_macro <= wt_addr[11:10];
+    end
+  end
+
+  // no reset, because the ahb slave may take the data after rst_n once the acknowledge is in flight
+  always_ff @(posedge clk) begin
+    if (host_3 && !host_write) begin
+      wt_rdata <= host_half ? host_data[63:32] : host_data[31:0];
     end
   end
 
@@ -249,28 +250,24 @@ module weight_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      memory_addr <= '0;
-      memory_din <= '0;
-      memory_bm <= '0;
-    end else begin
-      for (int m = 0; m < 3; m++) begin
-        if (take) begin
-          memory_addr[m] <= wt_addr[9:1];
-        end else if (stream_read && (level == 2'(m))) begin
-          memory_addr[m] <= read_word;
-        end
-      end
+  // address, data and mask hold through rst_n, and the enables clear on a reset that asserts on a
+  // clk edge, so a write cut by rst_n lands whole or not at all
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
       if (take) begin
-        memory_addr[3] <= wt_addr[9:1];
-      end else if (scale_request) begin
-        memory_addr[3] <= scale_addr;
+        memory_addr[m] <= wt_addr[9:1];
+      end else if (stream_read && (level == 2'(m))) begin
+        memory_addr[m] <= read_word;
       end
-      if (take) begin
-        memory_din <= {wt_wdata, wt_wdata};
-        memory_bm <= wt_addr[0] ? {strobe_mask, 32'h0} : {32'h0, strobe_mask};
-      end
+    end
+    if (take) begin
+      memory_addr[3] <= wt_addr[9:1];
+    end else if (scale_request) begin
+      memory_addr[3] <= scale_addr;
+    end
+    if (take) begin
+      memory_din <= {wt_wdata, wt_wdata};
+      memory_bm <= wt_addr[0] ? {strobe_mask, 32'h0} : {32'h0, strobe_mask};
     end
   end
 

@@ -50,7 +50,7 @@ reason = "the slave treats SEQ and NONSEQ alike, so only htrans[1] tells a trans
 scheme = "reset"
 from = ["rst_n", "hresetn", "trst_n"]
 modes = ["func", "bist"]
-reason = "each reset asserts asynchronously and is released through the two-flop reset synchronizer of its own domain"
+reason = "each reset asserts asynchronously and is released through the two-flop reset synchronizer of its own domain, except the weight store's copy of rst_n, which also asserts through two clk flops so that the weight macros' enables clear on a clk edge while their address, data and mask registers are not reset"
 
 [[crossing]]
 scheme = "other"
@@ -67,7 +67,7 @@ reason = "frame start request, a level held until the core reports itself active
 [[crossing]]
 scheme = "qualified"
 from = ["*frame_width", "*frame_height"]
-reason = "frame size, static while busy is set and captured by the core on the synchronized start request"
+reason = "frame size, a copy loaded by START that no reset changes, captured by the core on the synchronized start request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,7 +88,7 @@ reason = "weight access acknowledge, the other level of the four-phase handshake
 [[crossing]]
 scheme = "qualified"
 from = ["*wt_rdata"]
-reason = "weight read data, held by the core while the acknowledge is high"
+reason = "weight read data, loaded before the acknowledge rises and held while it is high, with no reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,17 +99,17 @@ reason = "core status levels: out of reset, frame or BIST running, and the stick
 [[crossing]]
 scheme = "synchroniser"
 from = ["*bist_req"]
-reason = "BIST start request, a level held by the TAP until the core reports BIST busy"
+reason = "BIST start request, a level held by the TAP until the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*bist_busy", "*bist_done"]
-reason = "BIST busy and done levels of the core"
+from = ["*bist_ack", "*bist_done"]
+reason = "BIST acknowledge and done levels of the core, the acknowledge high from the request until the request has dropped and the run has ended"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*bist_result*"]
-reason = "pass, fail and first failing address of each macro, stable while BIST done is high and copied by the TAP when the synchronized done rises"
+reason = "pass, fail and first failing address of each macro, stable while BIST done is high and copied by the TAP once the synchronized acknowledge has fallen with the synchronized done high"
 
 [power]
 workload = "$power_run"

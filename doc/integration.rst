@@ -543,7 +543,7 @@ The three clocks are asynchronous to each other and may come from independent so
 join ``clk`` with ``hclk`` and ``clk`` with ``tck``, and none joins ``hclk`` with ``tck``. Each is a
 level through a two-flop synchronizer (``sync_2ff``) or a bus held stable while such a level
 qualifies it: the frame start and its frame size, the four-phase handshake of a weight access with
-its address and data, the core status levels, and the BIST start, busy, done and results
+its address and data, the core status levels, and the BIST start, acknowledge, done and results
 (specification, section Crossings). The block's constraints bound each crossing path to one
 ``clk`` period (8.51 ns) without clock latency and remove its hold check. The sign-off's crossing
 check finds 303 crossings on route-9, each on its listed scheme. A flat top-level analysis that
@@ -554,9 +554,11 @@ Resets
 
 The three resets are active low. Each enters a two-flop reset synchronizer of its own domain,
 which asserts the internal reset at once and releases it on the second rising edge of the domain
-clock after the pin rises. In ``test_mode`` the internal resets follow the pins directly. Memory
-contents are not reset, and a reset of one domain alone leaves the other two running
-(specification, section Resets).
+clock after the pin rises. The weight store takes a second copy of ``rst_n`` that asserts on the
+second rising edge of ``clk`` after the pin falls and releases like the other, so that the inputs
+of the weight macros change only on ``clk`` edges. In ``test_mode`` the internal resets follow the
+pins directly. Memory contents are not reset, and a reset of one domain alone leaves the other two
+running (specification, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +575,8 @@ contents are not reset, and a reset of one domain alone leaves the other two run
        ``m_axis_tvalid`` fall at once.
      - Also resets the frame-store DMA and its stream, since leftover beats would be taken as the
        first beats of the next window, and the detection head's input, since a packet is cut
-       short. Asserted for at least 60 ns (three ``hclk`` periods) and at power-up.
+       short. Asserted for at least 60 ns (three ``hclk`` periods) and at power-up, with ``clk``
+       running and at least three of its rising edges while it is low.
    * - ``hresetn``
      - south, x 2,653.44, ``hclk``
      - AHB slave registers. A running frame continues on its own copy of the settings.
@@ -586,7 +589,8 @@ contents are not reset, and a reset of one domain alone leaves the other two run
        after its release.
 
 The block's constraints bound each reset pin to one period of its own clock (8.51, 20 and 100 ns)
-and give it no hold check, since the release passes through the synchronizer.
+and give it no hold check, since the release, and the assertion of the weight store's copy, pass
+through a synchronizer.
 
 Test access
 ===========

@@ -322,23 +322,24 @@ addresses and writes to read-only registers get ERROR.
      - not reset
      - weight and scale macros
 
-Unlisted bits read 0 and are ignored on writes. FRAME fields hold 1 to 255. A field of 0 gives an
-empty frame with no quads, which ends at once as done with no descriptor and no egress.
+Unlisted bits read 0 and are ignored on writes. FRAME fields hold 1 to 255. A 0 in either field,
+whatever the other holds, gives an empty frame with no quads, which ends as done within ten hclk
+cycles of START at the rated clocks, with no descriptor and no egress.
 
 STATUS bits:
 
 ==========  ==============  ===============================================================
 bit         name            meaning
 ==========  ==============  ===============================================================
-0           busy            set by an accepted START, cleared when the frame ends or aborts
+0           busy            set by an accepted START, cleared when done or aborted is set
 1           core ready      the clk domain is out of reset, through a synchronizer
 2           core active     a frame or a BIST run is in progress, through a synchronizer
 4           ingress error   a misplaced ``s_axis_tlast`` was seen since ``rst_n`` or START
 ==========  ==============  ===============================================================
 
-Core ready reads 0 within two hclk cycles of ``rst_n`` falling. Core active reads 1 while
-``hresetn`` is asserted and until its synchronizer has settled. The ingress-error flag is a clk
-flag, cleared by ``rst_n`` and when a frame starts.
+A read whose address phase is on the third rising edge of hclk after ``rst_n`` falls, or later,
+shows core ready 0. Core active reads 1 while ``hresetn`` is asserted and until its synchronizer
+has settled. The ingress-error flag is a clk flag, cleared by ``rst_n`` and when a frame starts.
 
 Weight space
 ------------
@@ -350,9 +351,9 @@ the addressed bytes. A read returns the 32-bit half that holds the addressed byt
 lanes of the address. Other sizes and misaligned accesses get ERROR.
 
 A weight access crosses to clk by a four-phase handshake, and ``ahb_hreadyout`` stays low until the
-acknowledge returns. With no BIST run holding the macros, an access completes within 16 hclk cycles,
-including the return to zero of the previous handshake. The layout of the weights and scale words is
-in the specification, section Memory maps.
+acknowledge returns. With no BIST run holding the macros, an access completes within 16 hclk cycles
+of its address phase, including the return to zero of the previous handshake. The layout of the
+weights and scale words is in the specification, section Memory maps.
 
 Refusals
 --------
@@ -374,17 +375,18 @@ core active (bit 2).
    * - write to IRQ_ENABLE or IRQ_STATUS
      - OKAY, always taken
    * - weight access whose handshake is in flight when core ready falls
-     - ERROR after the wait states, request withdrawn, addressed bytes undefined
+     - ERROR after the wait states, request withdrawn, addressed bytes hold the old or the new data
 
 Frame start and end
 -------------------
 
-An accepted START sets busy at the end of its data phase and raises a start request to clk. The clk
-side starts a frame on a rising edge of the synchronized request, copies FRAME and raises core
-active. The hclk side drops the request once the synchronized core active is high. When the
-synchronized core active falls after it was seen high for this frame, the slave waits two hclk
-cycles and then sets IRQ_STATUS bit 0 (done) if core ready is high, or bit 1 (aborted) if it is
-low. Busy clears in both cases.
+An accepted START sets busy at the end of its data phase and raises a start request to clk. Beside
+the readable FRAME register the slave keeps a copy of the frame size for the clk side, which START
+loads and no reset changes. The clk side starts a frame on a rising edge of the synchronized
+request, captures that copy and raises core active. The hclk side drops the request once the
+synchronized core active is high. When the synchronized core active falls after it was seen high
+for this frame, the slave waits two hclk cycles and then sets IRQ_STATUS bit 0 (done) if core ready
+is high, or bit 1 (aborted) if it is low. Busy clears in both cases.
 
 If core ready falls while busy is set, because ``rst_n`` asserted during the frame or before the
 clk side took the start, busy clears, IRQ_STATUS bit 1 is set and the start request is withdrawn.
@@ -414,16 +416,24 @@ code   instruction   length  data register
 MBIST_CTRL
 ----------
 
-Capture-DR loads 1 while the start request is high or the synchronized BIST busy is high, and 0
-otherwise. Update-DR with bit 0 = 1 starts a run if the captured condition is 0: it clears
-MBIST_STATUS (done and every result) at once in the tck domain and raises the start request. An
-Update-DR with bit 0 = 1 while the condition is 1 is ignored. The request drops when the synchronized
-BIST busy is seen high.
+Capture-DR loads 1 while the BIST start request is high or the synchronized acknowledge is high,
+and 0 otherwise. An Update-DR with bit 0 = 1 after a Capture-DR that loaded 0 starts a run. It
+clears MBIST_STATUS (done and every result) at once in the tck domain and raises the start request.
+An Update-DR with bit 0 = 1 after a Capture-DR that loaded 1 is ignored.
+
+The clk side answers the request with an acknowledge level. The acknowledge is high from the time
+the clk side's synchronizer sees the request until the request has dropped and the run has ended,
+also while the run waits for the core to go idle, and it is high while ``rst_n`` resets the clk
+side. The TAP drops the request when it sees the synchronized acknowledge high. The clk side starts
+a run only on a rising edge of the synchronized request seen after its own reset, so a request held
+high across ``rst_n`` starts nothing. The handshake does not depend on ``tck`` during the run, and
+``tck`` may be stopped in Run-Test/Idle.
 
 MBIST_STATUS
 ------------
 
-The register shifts out least significant bit first. Shifted-in data is ignored.
+The register shifts out least significant bit first. Shifted-in data is ignored. It comes out at
+``jtag_tdo`` after the 121 bits and changes nothing.
 
 ====================  ===========================================================
 bits                  contents
@@ -435,10 +445,11 @@ bits                  contents
 
 Macro i runs from 0 to 11 in the order ``u_ts3.lat``, ``u_ts3.conv``, ``u_ts4.lat``,
 ``u_ts4.conv``, ``u_ts5.lat``, ``u_ts5.conv``, ``u_wt0``, ``u_wt1``, ``u_wt2``, ``u_wt3``,
-``u_ob0``, ``u_ob1``. The address is 0 while the fail flag is 0. The results are copied from clk,
-and done is set, when the synchronized done of the requested run rises. ``trst_n`` and a new start
-clear them, and ``rst_n`` never changes them. A run aborted by ``rst_n`` never sets done. The algorithm and the cycle limit of a run are in the
-specification, section Memory BIST and scan.
+``u_ob0``, ``u_ob1``. The address is 0 while the fail flag is 0. The TAP copies done and the
+results from clk when it has seen the synchronized acknowledge high and then low again with the
+synchronized done high. A run cut by ``rst_n`` ends the handshake with done low, so MBIST_STATUS
+keeps done 0. ``trst_n`` and a new start clear the register, and ``rst_n`` never changes it. The
+algorithm and the cycle limit of a run are in the specification, section Memory BIST and scan.
 
 Where requests meet
 ===================
@@ -468,7 +479,8 @@ Where requests meet
    * - START while busy, or while a BIST run is in progress.
      - ERROR. The running frame or run continues.
    * - MBIST start while a frame runs.
-     - The run waits for the frame to end, and START is refused until the run has ended.
+     - The run waits for the frame to end, and START is refused until the run has ended. That
+       frame's done may come at its end or only when the run has ended.
    * - Frame start that reaches the clk side while a BIST run is in progress (possible within the
        synchronizer delay of core active).
      - The frame starts when the run ends, with core active held high between them, and done is
@@ -510,9 +522,13 @@ and modes. At the ports:
        are accepted once core ready is high.
    * - ``rst_n`` asserts during an AHB weight write
      - The transfer ends with ERROR after its wait states, and the request is withdrawn. The
-       addressed bytes hold either the old or the new data and must be written again. The clk side
-       takes a request only after it has seen the request low once since its own reset, so a
-       request left high across ``rst_n`` is never executed.
+       write lands whole at its address or not at all, so the addressed bytes hold either the old or
+       the new data and must be written again, and no other word changes. The clk side takes a
+       request only after it has seen the request low once since its own reset, so a request left
+       high across ``rst_n`` is never executed.
+   * - ``rst_n`` asserts during an AHB weight read
+     - The clk side's read data register is not reset, so a read whose acknowledge is already in
+       flight returns the addressed data with OKAY, or ends with ERROR as in section Refusals.
    * - ``rst_n`` asserts during a BIST run
      - The run stops and never sets done. MBIST_STATUS keeps its previous contents, which the start
        of the run had cleared.
@@ -520,12 +536,15 @@ and modes. At the ports:
      - The transfer is abandoned. ``ahb_hreadyout`` is 1, ``ahb_hresp`` OKAY and ``ahb_irq`` 0
        during the reset. A weight access already taken by the clk side completes, and one not yet
        taken is dropped, so the addressed bytes hold either the old or the new data.
+   * - ``hresetn`` asserts just after an accepted START
+     - Either no frame starts, or the frame that was started runs at its own size. The reset of
+       FRAME does not reach the clk side's copy.
    * - ``hresetn`` asserts during a frame
      - The frame runs to its end. Weight space, FRAME and START get ERROR until core active reads 0.
        The end of that frame sets no IRQ_STATUS bit.
    * - ``trst_n`` asserts during a BIST run
      - The run continues in clk, but its results are not copied and done stays 0. A new start is
-       taken once the synchronized BIST busy is 0.
+       taken once the synchronized acknowledge is 0.
 
 The first access after each reset:
 
@@ -546,8 +565,8 @@ The first access after each reset:
      - Ignored. The slave is still in its synchronized reset and answers OKAY with read data 0 and
        no effect.
    * - AHB access from the third hclk cycle after ``hresetn`` rises
-     - Register accesses behave normally. FRAME, START and weight space get ERROR until core ready
-       and core active have settled (two more cycles), and while a frame runs.
+     - Register accesses behave normally. FRAME, START and weight space get ERROR in the third and
+       fourth cycles, and after that while a frame runs.
    * - TAP in the first two ``tck`` cycles after ``trst_n`` rises
      - The TAP stays in Test-Logic-Reset whatever ``jtag_tms`` is. It follows ``jtag_tms`` from
        the third rising edge.
@@ -561,7 +580,9 @@ Integration rules
 * ``rst_n`` also resets the detection head's input, because a packet is cut short when
   ``rst_n`` asserts.
 * ``rst_n`` and ``hresetn`` stay asserted for at least three hclk periods (60 ns), and all three
-  resets are asserted at power-up.
+  resets are asserted at power-up. ``clk`` runs while ``rst_n`` is asserted, with at least three
+  rising edges, because the reset of the weight store and the fall of the macros' BIST enables
+  take effect only on clk edges.
 * AHB masters start no transfer in the two hclk cycles after ``hresetn`` is released.
 * After a BIST run the weights and scale words must be loaded again.
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation.

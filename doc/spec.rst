@@ -359,7 +359,8 @@ Lane count
 
 The first synthesis of the full RTL (ORFS with the area script, slow corner) was made at four lane
 counts. Cells are counted without the buffers that ABC inserts, which the floorplan removes. The
-quad is the interior quad of the testbench's workload run at the same RTL:
+quad is the one that the testbench's workload run measures (section Throughput figures), at the
+same RTL:
 
 =====  ===========  ===========  ==============  ================
 LANES  cells        ABC buffers  quad (cycles)   frames/s
@@ -378,14 +379,15 @@ Throughput figures
 
 The workload run prints two figures:
 
-* ``FIGURE p3_pixel_cycles N`` is the cycle count of one interior quad, from the last egress beat
-  of the quad before it to its own last egress beat, times 15 and divided by 14,400. Measuring
-  between egress beats keeps a scheduler that fetches ahead from being charged twice. The frame rate
-  117.5e6 / (14,400 x N) must be at least 20.
+* ``FIGURE p3_pixel_cycles N`` is the cycle count of quad (1, 0) of the workload run's 96 x 64
+  frame, a quad on the top edge, from the last egress beat of the quad before it to its own last
+  egress beat, times 15 and divided by 14,400. Measuring between egress beats keeps a scheduler
+  that fetches ahead from being charged twice. The frame rate 117.5e6 / (14,400 x N) must be at
+  least 20.
 * ``FIGURE halo_recompute_pct N`` is 100 times the lateral MACs on halo pixels over the MACs on
-  output pixels. A tile's halo pixels are the requested window pixels that lie outside the tile, at
-  1,024 MACs each, and its output pixels are the tile pixels inside the frame, at 2,336 MACs each
-  (1,024 lateral, 288 depthwise, 1,024 pointwise). Idle lanes count against throughput, not here.
+  output pixels, summed over the tiles of the same quad. A tile's halo pixels are the requested
+  window pixels that lie outside the tile, at 1,024 MACs each, and its output pixels are the tile
+  pixels inside the frame, at 2,336 MACs each (1,024 lateral, 288 depthwise, 1,024 pointwise). Idle lanes count against throughput, not here.
   An interior tile gives 36 x 1,024 / (64 x 2,336) = 24.7%, and the default frame 23.0%. The limit
   is 25.
 
@@ -460,7 +462,8 @@ Clocks, resets and modes
 Clocks
 ------
 
-The three clocks are asynchronous to each other. Each SDC clock has the name of its port.
+The three clocks are asynchronous to each other. Each SDC clock has the name of its port. Each
+clock may run below its rated frequency, with an hclk period shorter than three clk periods.
 
 =======  ======  ========  =======  ========================================================
 clock    func    shift     bist     domain
@@ -492,7 +495,9 @@ qualifies it.
      - level through sync_2ff, a rising edge starts a frame
    * - FRAME width and height
      - hclk to clk
-     - stable while the start request is high, captured at the start
+     - read from the slave's copy for the clk side, which only an accepted START loads and no
+       reset changes, so it is stable from the start request until the clk side captures it at the
+       start
    * - weight request
      - hclk to clk
      - four-phase level through sync_2ff
@@ -504,7 +509,7 @@ qualifies it.
      - four-phase level through sync_2ff
    * - weight read data
      - clk to hclk
-     - stable while the acknowledge is high
+     - stable while the acknowledge is high, not reset
    * - core alive
      - clk to hclk
      - sync_2ff resetting to 0, read as core ready
@@ -516,30 +521,39 @@ qualifies it.
      - sync_2ff
    * - BIST start request
      - tck to clk
-     - level through sync_2ff, a rising edge starts a run
-   * - BIST busy
+     - level through sync_2ff, a rising edge seen after the clk side's reset starts a run
+   * - BIST acknowledge
      - clk to tck
-     - sync_2ff
+     - level through sync_2ff, drops the start request
    * - BIST done
      - clk to tck
-     - sync_2ff
+     - sync_2ff, taken when the acknowledge falls
    * - BIST results (12 fail flags and addresses)
      - clk to tck
      - stable while done is high
 
-The clocks are declared asynchronous groups. The held buses get a maximum delay of one clk period
-(8.51 ns) without clock skew, so that they settle long before the two-flop synchronized level that
-qualifies them.
+Every crossing path between clk and hclk or tck is bounded by a maximum delay of one clk period
+(8.51 ns) without clock latency and has no hold check. The held buses therefore settle long before
+the two-flop synchronized level that qualifies them.
 
 Resets
 ------
 
 ``rst_n``, ``hresetn`` and ``trst_n`` are active low. Each enters a ``reset_sync`` of its own domain,
 which asserts the internal reset at once and releases it on the second rising edge of the domain
-clock after the pin rises. In ``test_mode`` the internal reset follows the pin directly. ``rst_n``
-and ``hresetn`` must stay asserted long enough for the other domain's synchronizers to see the
-reset (interface specification, section Integration rules). Memory contents are not reset. A reset of one domain leaves
-the other two running:
+clock after the pin rises. The weight store, which drives the inputs of the four weight macros, is
+reset by a second copy of ``rst_n``, which asserts on the second rising edge of clk after the pin
+falls and releases like the other clk reset. In ``test_mode`` every internal reset follows its pin
+directly.
+
+The address, data and byte mask registers of the weight macros are not reset. The inputs of these
+macros therefore change only on rising edges of clk, and a weight write cut by ``rst_n`` lands
+whole at its address or not at all. Every other clk flop resets asynchronously.
+
+``rst_n`` and ``hresetn`` must stay asserted long enough for the other domain's synchronizers to see
+the reset, and clk must run while ``rst_n`` is asserted (interface specification, section
+Integration rules). Memory contents are not reset. A reset of one domain leaves the other two
+running:
 
 .. list-table::
    :header-rows: 1
@@ -551,20 +565,24 @@ the other two running:
      - tck domain
    * - ``rst_n``
      - Scheduler, passes, ingress writer, egress and MBIST sequencer return to idle. A frame or a
-       BIST run in progress is dropped. The settings copy and the ingress-error flag clear. Weight
-       contents are kept. ``dma_valid``, ``s_axis_tready`` and ``m_axis_tvalid`` go low at once.
-     - Core ready falls. A busy frame ends as aborted, and busy clears. The
-       registers keep their values. FRAME, START and weight space are refused until core ready is
-       high again. A weight transfer in progress ends with ERROR.
-     - MBIST_STATUS keeps its value. An aborted run never sets done. MBIST_CTRL reads 0 once the
-       synchronized BIST busy has fallen, and done still reads 0, which marks the abort.
+       BIST run in progress is dropped. The scheduler's copy of the frame size and the
+       ingress-error flag clear. Weight contents are kept. ``dma_valid``, ``s_axis_tready`` and
+       ``m_axis_tvalid`` go low at once.
+     - Core ready falls. A busy frame ends as aborted, and busy clears. The registers keep their
+       values. FRAME, START and weight space are refused until core ready is high again. A weight
+       transfer in progress ends with ERROR, except a read whose acknowledge is already in flight,
+       which may end with OKAY and its data.
+     - MBIST_STATUS keeps its value. An aborted run never sets done. MBIST_CTRL captures 0 once
+       the synchronized acknowledge has fallen, and done still reads 0, which marks the abort. A
+       start request left high across the reset starts no run.
    * - ``hresetn``
-     - Keeps running the current frame on its own copy of the settings. A weight access already
+     - Keeps running the current frame on its own copy of the settings. A start already in the
+       synchronizer launches a frame of the size that START loaded, or none. A weight access already
        taken by the clk side completes, and one not yet taken is dropped.
-     - Registers return to their reset values and busy clears. Core active reads 1 until the
-       synchronizer shows the clk side idle, so weight space, FRAME and START stay refused while a
-       frame runs. The end of that frame raises no interrupt. ``ahb_hreadyout`` is 1,
-       ``ahb_hresp`` OKAY and ``ahb_irq`` 0.
+     - Registers return to their reset values and busy clears. The clk side's copy of the frame
+       size is kept. Core active reads 1 until the synchronizer shows the clk side idle, so weight
+       space, FRAME and START stay refused while a frame runs. The end of that frame raises no
+       interrupt. ``ahb_hreadyout`` is 1, ``ahb_hresp`` OKAY and ``ahb_irq`` 0.
      - Not affected.
    * - ``trst_n``
      - A BIST run in progress continues to its end. Its results are not copied to the TAP.

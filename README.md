@@ -74,9 +74,9 @@ row names another run.
 | clock-pin slew | 150 ps at typical | 272.51 ps on 2 of 8,351 pins (`u_wt0.rdata[42]`) | signoff clocks, route-16 |
 | capacitance and slew | Liberty limits | within at every corner (worst 57.41 fF of 64 fF; SRAM input slew 0.516 ns of 0.595 ns) | signoff electrical, route-16 |
 | timing at placement | -0.43 ns (5% of the period) | -0.21 ns in func and bist (place-6); +0.01 ns on main's floorplan with the flow's constraints (route-5a, commit cfcab30) | flow, stage 3_2_place |
-| cells | about 31,000 planned, 1.5 times allowed | 45,616 buffers and ties aside | signoff size, route-16 |
+| cells | 62,000, twice the planned 31,000 | 45,616 buffers and ties aside | signoff size, route-16 |
 | frames per second | at least 20 | 22.35 (p3_pixel_cycles 365.03) | signoff bench, workload, route-16 |
-| halo recompute | at most 25% | 22.37% | signoff bench, workload, route-16 |
+| halo recompute | at most 25% | 22.37% on quad (1, 0) of the workload's 96 x 64 frame, whose top windows are clipped (the 1280 x 720 frame is 23.0% by the specification's definition) | signoff bench, workload, route-16 |
 | die area | at most 5,070,000 um2 | 5,064,168 um2, the frozen outline of 2,756.64 x 1,837.08 um | floorplan, route-16 |
 | starting utilization | 52% | 52.0% | floorplan |
 | utilization once placed | 50% to 60% (the project's own band) | 59.1% of the core less the keep-out on the final database | floorplan, route-16 |

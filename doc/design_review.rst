@@ -95,8 +95,8 @@ physical flow by their run record.
      - A failing BIST run, then ``rst_n`` alone. Done and the fail flags cleared in clk while the
        synchronized done in tck was still 1, so a capture in that window read a pass.
      - minor
-     - MBIST_STATUS is a tck copy taken when the synchronized done rises. ``rst_n`` never changes
-       it.
+     - MBIST_STATUS is a tck copy taken once the synchronized acknowledge has fallen with the
+       synchronized done high. ``rst_n`` never changes it.
      - mbist_fail (failing run, ``rst_n`` alone, status still shows the failing macro and address)
    * - R11
      - The depthwise pass yields 16 results every 9 cycles, which is 16 byte writes in 9 cycles on

@@ -255,6 +255,41 @@ if {[keep_buffers_off_strip 4_1_cts] > 0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# The global route stage draws each trunk to one buffer. The tree builder roots the register
+# tree and the macro tree of clk apart, and repair buffered that port net only now and then
+# (route-16 had one sg13g2_buf_16 halfway, run route-17 none), so a trunk with more loads gets
+# that buffer here, halfway between the port and its loads.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net $trunks {
+  set loads [$net getITerms]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set name [$net getName]
+  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found port_x port_y
+  set load_x 0
+  set load_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set load_x [expr {$load_x + $x / [llength $loads]}]
+    set load_y [expr {$load_y + $y / [llength $loads]}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_trunk_buffer]
+  set branch [odb::dbNet_create $block ${name}_trunk_branch]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation [expr {round(($port_x + $load_x) / 2)}] [expr {round($load_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "trunk $name: [llength $loads] loads moved behind [$buffer getName]"
+}
+estimate_parasitics -placement
+
 detailed_placement
 check_placement -verbose
 

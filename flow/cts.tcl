@@ -288,6 +288,57 @@ foreach net $trunks {
   $buffer setPlacementStatus PLACED
   puts "trunk $name: [llength $loads] loads moved behind [$buffer getName]"
 }
+
+# The global route stage joins each trunk to its first buffer's pin by a via stack and a 3 um
+# Metal4 bridge, which a Metal4 supply stripe over the pin leaves no room for (clkbuf_0_tck in
+# route-17, under the VSS stripe at x = 730.2 um). Such a buffer moves to the middle of the gap
+# beside that stripe.
+set margin [ord::microns_to_dbu 4.5]
+set stripes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4"} {
+        lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach net $trunks {
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  lassign [$buffer getLocation] x y
+  set width [[$buffer getMaster] getWidth]
+  set beside {}
+  foreach stripe $stripes {
+    lassign $stripe sx1 sy1 sx2 sy2
+    if {$sy1 <= $y && $sy2 >= $y} {
+      lappend beside $stripe
+    }
+  }
+  foreach stripe $beside {
+    lassign $stripe sx1 sy1 sx2 sy2
+    if {$sx1 >= $x + $width + $margin || $sx2 <= $x - $margin} {
+      continue
+    }
+    set next ""
+    foreach other $beside {
+      if {[lindex $other 0] > $sx2 && ($next eq "" || [lindex $other 0] < $next)} {
+        set next [lindex $other 0]
+      }
+    }
+    if {$next eq ""} {
+      set next [expr {$sx2 + 2 * $margin + $width}]
+    }
+    set gap_x [expr {round(($sx2 + $next - $width) / 2.0)}]
+    $buffer setLocation $gap_x $y
+    puts "trunk [$net getName]: [$buffer getName] moved from x [ord::dbu_to_microns $x] to\
+      [ord::dbu_to_microns $gap_x] um, off the Metal4 stripe at [ord::dbu_to_microns $sx1] um"
+    break
+  }
+}
 estimate_parasitics -placement
 
 detailed_placement

@@ -83,7 +83,9 @@
       "+test=mbist_pass",
       "+test=mbist_fail +fault_macro=u_macro +fault_addr=341 +fault_bit=5 +fault_value=1",
       "+test=mbist_fault +fault_macro=u_macro +fault_addr=170 +fault_bit=29 +fault_value=0",
-      "+test=dma_stale +case=tiny"
+      "+test=dma_stale +case=tiny",
+      "+test=reset_start,reset_read,reset_write,empty_width +case=tiny",
+      "+test=bist_tck_stop,bist_reset"
     ],
     "timescale": "1ns/1ps"
   },

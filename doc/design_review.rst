@@ -7,7 +7,8 @@ counts against the floorplan, timing and power budgets, and the hazards of the d
 and modes. Every fault that could be shown with a failing case is listed below with its fix and the
 test or run that covers it. R1 to R15 come from the first pass. R16 to R20 come from a second pass
 over the plan and the requirements after those fixes. R21 to R32 are faults of the physical plan
-that the runs of the back end showed. Testbench runs are named as in the testbench, and runs of the
+that the runs of the back end showed, and R33 to R37 are faults of the RTL found by verification
+after layout. Testbench runs are named as in the testbench, and runs of the
 physical flow by their run record.
 
 .. list-table::
@@ -264,3 +265,42 @@ physical flow by their run record.
      - The global route stage blocks every gap between TopMetal1 supply wires narrower than a wire
        and its two spacings (24 gaps).
      - route-16 (no marker after the detailed route)
+   * - R33
+     - FRAME 4 x 3 and START, then ``hresetn`` 5 ns after the edge that ends START's data phase.
+       The clk side launched a frame of 160 x 90, because ``hresetn`` reset FRAME while the start
+       request was already in the core's synchronizer.
+     - serious
+     - The AHB slave keeps a copy of the frame size for the core, loaded by START and changed by no
+       reset (interface specification, section Frame start and end).
+     - reset_start (``hresetn`` 5 ns and 2 ns after that edge and 1 ns after the next clk edge)
+   * - R34
+     - MBIST_CTRL start, then ``tck`` stopped in Run-Test/Idle for a whole run. The TAP never saw
+       BIST busy, kept its request high and captured 1 for ever, and the next start was ignored.
+       ``rst_n`` 7 clk cycles after the start made the held request look like a new one, and the
+       run started again by itself.
+     - serious
+     - The core answers with an acknowledge level that stays high until the request has dropped
+       and the run has ended, and counts the request as high through ``rst_n`` (interface
+       specification, section MBIST_CTRL).
+     - bist_tck_stop, bist_reset
+   * - R35
+     - ``rst_n`` in the last cycles of a weight read, once the acknowledge was in flight. The read
+       ended OKAY with data 0, since ``rst_n`` had cleared the read data register.
+     - serious
+     - The read data register is not reset.
+     - reset_read (``rst_n`` from 70 to 130 ns after the address phase, in 0.5 ns steps)
+   * - R36
+     - ``rst_n`` just after a weight write reached the macro. Its address, data, mask and enables
+       were flops cleared by ``rst_n`` at any phase of clk, inside the macro's setup and hold
+       windows, so the write could land at another word or with cleared bits.
+     - serious
+     - The weight store runs on a copy of ``rst_n`` that asserts on a clk edge, and the macros'
+       address, data and mask registers are not reset (specification, section Resets).
+     - reset_write, with the macro model's check that a weight macro's inputs change only just
+       after a rising clock edge (also in reset_core)
+   * - R37
+     - FRAME with W3 = 0 and H3 = 255. Done came 1,152 hclk cycles after START, because the walk
+       compared the quad position with a quad count of 0 less one.
+     - minor
+     - The walk ends at once when either quad count is 0.
+     - empty_width (done latency of W3 = 0 frames against a 0 x 0 frame)

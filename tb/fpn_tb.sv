@@ -227,10 +227,17 @@ module fpn_tb;
         forever #10.0 hclk = ~hclk;
     end
 
+    // TCK can be stopped low, as IEEE 1149.1 allows in Run-Test/Idle, and restarts on its own phase
+    bit tck_stopped;
+
     initial begin
         tck = 1'b0;
         #23.9;
-        forever #50.0 tck = ~tck;
+        forever begin
+            #50.0;
+            if (tck || !tck_stopped)
+                tck = ~tck;
+        end
     end
 
     always @(posedge clk)
@@ -1045,8 +1052,7 @@ module fpn_tb;
                            response(errors_seen[1]), results[1]));
     endtask
 
-    // A FRAME field of 0 gives a frame with no quads, which ends at once as done with no descriptor and
-    // no egress.
+    // a frame with a FRAME field of 0 has no quads, no descriptor and no egress
     task automatic empty_frame(input logic [31:0] frame_value, input string what);
         begin_frame(1'b0);
         write_expect(FRAME, WORD, frame_value, 1'b0, {what, " FRAME"});
@@ -1302,29 +1308,10 @@ module fpn_tb;
     // the second quad has been checked.
     task automatic strip_frame();
         int next_quad;
-        int beat;
         longint limit;
 
-        frame_width = 72;
-        frame_height = 8;
-        build_walk();
+        expect_walk(72, 8);
         next_quad = last_tile_of(0) + 1;
-        for (int tile = 0; tile < tile_level.size(); tile++)
-            u_dma.expected[tile] = tile_descriptor(tile);
-        u_dma.expected_count = tile_level.size();
-        for (int level = 0; level < 3; level++) begin
-            u_dma.frame_width[level] = level_width[level];
-            u_dma.frame_height[level] = level_height[level];
-        end
-
-        // framing of every packet, in walk order
-        beat = 0;
-        for (int tile = 0; tile < tile_level.size(); tile++)
-            for (int i = 0; i < tile_beats(tile); i++) begin
-                u_egress.expected[beat] = {1'b0, i == tile_beats(tile) - 1, 2'(tile_level[tile]), 64'h0};
-                beat++;
-            end
-        u_egress.expected_count = beat;
 
         begin_frame(1'b1);
         u_egress.check_data = 1'b0;
@@ -1338,6 +1325,30 @@ module fpn_tb;
                            next_quad + 1));
         $display("note: strip of %0d quads, %0d of %0d descriptors and %0d packets checked", quad_count,
                  u_dma.descriptor_count, tile_level.size(), u_egress.packet_count);
+    endtask
+
+    // descriptors and the framing of every packet, in walk order, for a frame that no case file holds
+    task automatic expect_walk(input int width, input int height);
+        int beat;
+        frame_width = width;
+        frame_height = height;
+        build_walk();
+        for (int tile = 0; tile < tile_level.size(); tile++)
+            u_dma.expected[tile] = tile_descriptor(tile);
+        u_dma.expected_count = tile_level.size();
+        for (int level = 0; level < 3; level++) begin
+            u_dma.frame_width[level] = level_width[level];
+            u_dma.frame_height[level] = level_height[level];
+        end
+        beat = 0;
+        for (int tile = 0; tile < tile_level.size(); tile++)
+            for (int i = 0; i < tile_beats(tile); i++) begin
+                u_egress.expected[beat] = {1'b0, i == tile_beats(tile) - 1, 2'(tile_level[tile]), 64'h0};
+                beat++;
+            end
+        u_egress.expected_count = beat;
+        descriptor_total = tile_level.size();
+        beat_total = beat;
     endtask
 
     task automatic check_unmapped(input logic [15:0] address);
@@ -1724,7 +1735,529 @@ module fpn_tb;
         wait_status(INGRESS_ERROR, 1'b1, 20000, "ingress error after stale beats");
     endtask
 
+    // hclk edges that end the address phase and the data phase of a transfer
+    task automatic wait_address_phase_end(input int unsigned tag);
+        do
+            @(negedge hclk);
+        while (!(u_ahb.address_valid && u_ahb.address_tag == tag && ahb_hready === 1'b1));
+        @(posedge hclk);
+    endtask
+
+    task automatic wait_data_phase_end(input int unsigned tag);
+        do
+            @(negedge hclk);
+        while (!(u_ahb.data_valid && u_ahb.data_tag == tag && ahb_hreadyout === 1'b1));
+        @(posedge hclk);
+    endtask
+
+    // hresetn right after an accepted START may leave no frame or the 4 x 3 frame that was started, never one
+    // of the reset FRAME value. The reset comes 5 ns and 2 ns after the edge that ends START's data phase, and
+    // 1 ns after the first clk edge that follows it, when the request can sit in the first synchronizer flop.
+    task automatic reset_start_test();
+        logic passed;
+
+        load_case();
+        power_on();
+        reset_after_start(5.0, "hresetn 5 ns after START", passed);
+        if (passed)
+            reset_after_start(2.0, "hresetn 2 ns after START", passed);
+        if (passed)
+            reset_after_start(-1.0, "hresetn 1 ns after the first clk edge after START", passed);
+    endtask
+
+    task automatic reset_after_start(input realtime delay, input string what, output logic passed);
+        logic [31:0] status;
+        logic [31:0] unused;
+        logic error;
+        int unsigned tag;
+        int errors_before;
+        int dma_errors;
+        longint limit;
+
+        errors_before = errors_so_far();
+        dma_errors = u_dma.errors;
+        expect_walk(4, 3);
+        begin_frame(1'b1);
+        u_egress.check_data = 1'b0;
+        write_expect(IRQ_ENABLE, WORD, 32'h3, 1'b0, {what, ": IRQ_ENABLE"});
+        write_expect(FRAME, WORD, 32'h0003_0004, 1'b0, {what, ": FRAME"});
+        u_ahb.submit(START, 1'b1, WORD, 32'h1, tag);
+        wait_data_phase_end(tag);
+        if (delay < 0.0) begin
+            @(posedge clk);
+            #1.0;
+        end else begin
+            #(delay);
+        end
+        hresetn = 1'b0;
+        $display("note: %s at %0.1f ns", what, $realtime);
+        u_ahb.collect(tag, unused, error);
+        if (error !== 1'b0)
+            fail($sformatf("%s: START answered ERROR", what));
+        #60.0;
+        hresetn = 1'b1;
+
+        // A frame of another size fails at its first descriptor, which ends the loop at once.
+        limit = clk_count + 100000;
+        read_register(STATUS, status);
+        while (status[CORE_ACTIVE] === 1'b1 && u_dma.errors == dma_errors && clk_count < limit) begin
+            wait_cycles(500);
+            read_register(STATUS, status);
+        end
+        if (u_dma.errors != dma_errors) begin
+            fail($sformatf("%s: the clk side started a frame other than 4 x 3, first descriptor level %0d at (%0d, %0d), %0d x %0d",
+                           what, u_dma.received[0].level, u_dma.received[0].x, u_dma.received[0].y,
+                           u_dma.received[0].width, u_dma.received[0].height));
+            passed = 1'b0;
+            return;
+        end
+        if (status[CORE_ACTIVE] !== 1'b0) begin
+            fail($sformatf("%s: core active still set 100000 clk cycles later", what));
+            passed = 1'b0;
+            return;
+        end
+        wait_cycles(200);
+        if (u_dma.descriptor_count == 0 && u_egress.beat_count == 0)
+            $display("note: %s: no frame", what);
+        else if (u_dma.descriptor_count != descriptor_total || u_egress.beat_count != beat_total ||
+                 u_egress.packet_count != tile_level.size())
+            fail($sformatf("%s: %0d descriptors and %0d beats in %0d packets, expected none or %0d, %0d and %0d",
+                           what, u_dma.descriptor_count, u_egress.beat_count, u_egress.packet_count, descriptor_total,
+                           beat_total, tile_level.size()));
+        else
+            $display("note: %s: the 4 x 3 frame ran", what);
+
+        // the frame's end raises nothing, and the slave then takes settings and START
+        read_expect(IRQ_STATUS, WORD, 1'b0, 32'h0, 32'h3, {what, ": IRQ_STATUS"});
+        read_expect(STATUS, WORD, 1'b0, 32'h2, 32'h17, {what, ": STATUS"});
+        write_expect(IRQ_ENABLE, WORD, 32'h3, 1'b0, {what, ": IRQ_ENABLE"});
+        empty_frame(32'h0000_0000, {what, ": empty frame after it"});
+        passed = errors_so_far() == errors_before;
+    endtask
+
+    // rst_n while a weight read is in flight must end it with ERROR, or with OKAY and the word's data, at
+    // every reset time of the sweep
+    task automatic reset_read_test();
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] data;
+        logic [15:0] address;
+        logic error;
+        int unsigned tag;
+        int refused;
+        int answered;
+        realtime delay;
+        realtime hold;
+
+        power_on();
+        low = 32'hc02d_5058;
+        high = 32'h3fd2_afa7;
+        address = weight_address(0, 69, 0);
+        write_expect(address, WORD, low, 1'b0, "word 69 of u_wt0, bits 31:0");
+        write_expect(address + 16'h4, WORD, high, 1'b0, "word 69 of u_wt0, bits 63:32");
+        read_expect(address, WORD, 1'b0, low, 32'hffff_ffff, "word 69 of u_wt0");
+
+        // 70 to 130 ns after the edge that takes the address, held for 60 to 80 ns
+        refused = 0;
+        answered = 0;
+        for (int step = 0; step <= 120; step++) begin
+            delay = 70.0 + 0.5 * step;
+            hold = 60.0 + 10.0 * (step % 3);
+            u_ahb.submit(address, 1'b0, WORD, 32'h0, tag);
+            wait_address_phase_end(tag);
+            #(delay);
+            rst_n = 1'b0;
+            #(hold);
+            rst_n = 1'b1;
+            u_ahb.collect(tag, data, error);
+            if (error) begin
+                refused++;
+            end else if (data !== low) begin
+                fail($sformatf("read of %04h with rst_n %0.1f ns after its address phase answered OKAY with %08h, expected %08h or ERROR",
+                               address, delay, data, low));
+                wait_status(CORE_READY, 1'b1, 200, "core ready after rst_n");
+                break;
+            end else begin
+                answered++;
+            end
+            wait_status(CORE_READY, 1'b1, 200, "core ready after rst_n");
+        end
+        $display("note: reset_read: %0d reads ended with ERROR and %0d with the word", refused, answered);
+        if (refused == 0)
+            fail("reset_read: rst_n never caught a read in flight");
+        read_expect(address, WORD, 1'b0, low, 32'hffff_ffff, "word 69 of u_wt0 after the resets");
+        read_expect(address + 16'h4, WORD, 1'b0, high, 32'hffff_ffff, "word 69 of u_wt0 after the resets");
+    endtask
+
+    // rst_n half a clk period after a weight write reaches a macro, and half a period after the macro has
+    // taken it. The macro model checks that its inputs change only at clk edges. A cut write must land whole
+    // or not at all, and every other word must keep its contents.
+    task automatic reset_write_test();
+        int words [6];
+        logic [63:0] contents [4][6];
+        logic [31:0] previous;
+        logic [31:0] next;
+        logic [31:0] value;
+        logic [31:0] unused;
+        logic [63:0] word;
+        logic error;
+        logic after_write;
+        int unsigned tag;
+        int macro;
+        int index;
+        int half;
+        int count;
+        longint limit;
+
+        words = '{0, 1, 69, 255, 291, 511};
+        power_on();
+        for (int m = 0; m < 4; m++)
+            for (int i = 0; i < 6; i++) begin
+                contents[m][i] = {8'h5a, 8'(m), 16'(words[i]), 8'ha5, 8'(m), ~16'(words[i])};
+                write_expect(weight_address(m, words[i], 0), WORD, contents[m][i][31:0], 1'b0, "weight word");
+                write_expect(weight_address(m, words[i], 1), WORD, contents[m][i][63:32], 1'b0, "weight word");
+            end
+
+        for (int cut = 0; cut < 8; cut++) begin
+            macro = cut / 2;
+            index = 2 + cut % 4;
+            half = (cut / 2) % 2;
+            after_write = cut % 2;
+            previous = contents[macro][index][32 * half +: 32];
+            next = ~previous;
+            count = after_write ? sram_model_pkg::weight_writes : sram_model_pkg::weight_writes_presented;
+            u_ahb.submit(weight_address(macro, words[index], half), 1'b1, WORD, next, tag);
+
+            // the falling clk edge after the macro inputs change, or after the macro writes
+            limit = clk_count + 1000;
+            while ((after_write ? sram_model_pkg::weight_writes : sram_model_pkg::weight_writes_presented) == count &&
+                   clk_count < limit)
+                @(negedge clk);
+            if (clk_count >= limit) begin
+                fail($sformatf("reset_write: write %0d never reached u_wt%0d", cut, macro));
+                return;
+            end
+            rst_n = 1'b0;
+            #80.0;
+            rst_n = 1'b1;
+            u_ahb.collect(tag, unused, error);
+            wait_status(CORE_READY, 1'b1, 200, "core ready after rst_n");
+            read_register(weight_address(macro, words[index], half), value);
+            if (value !== next && (!error || value !== previous))
+                fail($sformatf("write of %08h to word %0d of u_wt%0d cut by rst_n %s the write (%s): reads %08h, was %08h",
+                               next, words[index], macro, after_write ? "after" : "before", response(error), value,
+                               previous));
+            contents[macro][index][32 * half +: 32] = value;
+        end
+
+        for (int m = 0; m < 4; m++)
+            for (int i = 0; i < 6; i++) begin
+                weight_read(m, words[i], word);
+                if (word !== contents[m][i])
+                    fail($sformatf("word %0d of u_wt%0d reads %016h after the cut writes, expected %016h", words[i], m,
+                                   word, contents[m][i]));
+            end
+    endtask
+
+    // A FRAME field of 0 gives no quads, so done must come as soon as for a frame of 0 x 0 whatever the
+    // other field holds. Two hclk cycles of slack cover the phases of the crossings, which differ between
+    // frames.
+    task automatic empty_width_test();
+        logic [31:0] frames [4];
+        int reference;
+        int cycles;
+
+        frames = '{32'h00ff_0000, 32'h0001_0000, 32'h0020_0000, 32'h0000_00ff};
+        power_on();
+        write_expect(IRQ_ENABLE, WORD, 32'h1, 1'b0, "IRQ_ENABLE");
+        reference = 0;
+        for (int i = 0; i < 3; i++) begin
+            empty_frame_cycles(32'h0000_0000, cycles);
+            reference = max_int(reference, cycles);
+        end
+        $display("note: a frame of 0 x 0 is done %0d hclk cycles after START", reference);
+        foreach (frames[i]) begin
+            empty_frame_cycles(frames[i], cycles);
+            $display("note: FRAME %08h is done %0d hclk cycles after START", frames[i], cycles);
+            if (cycles > reference + 2)
+                fail($sformatf("FRAME %08h: done %0d hclk cycles after START, %0d for a frame of 0 x 0", frames[i],
+                               cycles, reference));
+        end
+    endtask
+
+    // hclk cycles from the end of START's data phase to ahb_irq
+    task automatic empty_frame_cycles(input logic [31:0] frame_value, output int cycles);
+        logic [31:0] unused;
+        logic error;
+        int unsigned tag;
+
+        begin_frame(1'b0);
+        write_expect(FRAME, WORD, frame_value, 1'b0, "empty FRAME");
+        u_ahb.submit(START, 1'b1, WORD, 32'h1, tag);
+        wait_data_phase_end(tag);
+        cycles = 0;
+        while (ahb_irq !== 1'b1 && cycles < 4000) begin
+            @(negedge hclk);
+            cycles++;
+        end
+        u_ahb.collect(tag, unused, error);
+        if (error !== 1'b0)
+            fail($sformatf("FRAME %08h: START answered ERROR", frame_value));
+        if (ahb_irq !== 1'b1)
+            fail($sformatf("FRAME %08h: no interrupt within %0d hclk cycles", frame_value, cycles));
+        read_expect(IRQ_STATUS, WORD, 1'b0, 32'h1, 32'h3, "IRQ_STATUS after an empty frame");
+        write_expect(IRQ_STATUS, WORD, 32'h3, 1'b0, "IRQ_STATUS clear");
+        wait_cycles(100);
+        if (u_dma.descriptor_count != 0 || u_egress.beat_count != 0)
+            fail($sformatf("FRAME %08h: %0d descriptors and %0d egress beats", frame_value, u_dma.descriptor_count,
+                           u_egress.beat_count));
+        read_expect(STATUS, WORD, 1'b0, 32'h2, 32'h17, "STATUS after an empty frame");
+    endtask
+
+    // TCK stopped low in Run-Test/Idle right after the MBIST_CTRL Update-DR, before the TAP can see BIST busy,
+    // for longer than a run. Once TCK runs again MBIST_CTRL must capture 0, and a new start must be taken,
+    // with MBIST_STATUS clear until that run sets done.
+    task automatic bist_tck_stop_test();
+        logic [STATUS_BITS-1:0] bist_status;
+        logic [159:0] data_out;
+        logic [3:0] captured;
+        logic running;
+        logic cleared;
+        longint stopped;
+        longint limit;
+        realtime second_start;
+        int polls;
+
+        power_on();
+        u_jtag.scan_ir(IR_MBIST_CTRL, captured);
+        u_jtag.scan_dr(1, 160'h1, data_out);
+        if (data_out[0] !== 1'b0)
+            fail("MBIST_CTRL captured 1 before the first run");
+        tck_stopped = 1'b1;
+        stopped = clk_count;
+
+        // the run starts and ends in clk alone
+        wait_status(CORE_ACTIVE, 1'b1, 2000, "BIST start with TCK stopped");
+        wait_status(CORE_ACTIVE, 1'b0, 2 * BIST_LIMIT, "BIST end with TCK stopped");
+        if (clk_count - stopped < 42000)
+            wait_cycles(42000 - (clk_count - stopped));
+        tck_stopped = 1'b0;
+        $display("note: TCK restarted after %0d clk cycles", clk_count - stopped);
+
+        // The TAP sees the end of the run only through its synchronizer once TCK runs, so the first scans
+        // may still capture 1. The fourth must capture 0, and none after a 0 may capture 1.
+        cleared = 1'b0;
+        for (int i = 1; i <= 4; i++) begin
+            u_jtag.scan_dr(1, 160'h0, data_out);
+            $display("note: scan %0d of MBIST_CTRL after TCK restarted captured %b", i, data_out[0]);
+            if (data_out[0] === 1'b0)
+                cleared = 1'b1;
+            else if (cleared)
+                fail($sformatf("MBIST_CTRL captured 1 in scan %0d after TCK restarted, after a 0", i));
+        end
+        if (!cleared) begin
+            fail("MBIST_CTRL captured 1 in all four scans after TCK restarted, with the run ended");
+            return;
+        end
+
+        // the second run clears MBIST_STATUS at its start and sets done at its end
+        u_jtag.scan_dr(1, 160'h1, data_out);
+        second_start = u_jtag.update_time;
+        if (data_out[0] !== 1'b0)
+            fail("MBIST_CTRL captured 1 at the second start");
+        wait_status(CORE_ACTIVE, 1'b1, 2000, "second BIST start");
+        u_jtag.scan_dr(1, 160'h0, data_out);
+        if (data_out[0] !== 1'b1)
+            fail("MBIST_CTRL captured 0 while the second run went on");
+        u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+        limit = clk_count + 2 * BIST_LIMIT;
+        polls = 0;
+        tap_poll_status(bist_status);
+        while (!bist_status[0] && clk_count < limit) begin
+            if (bist_status !== '0) begin
+                fail($sformatf("MBIST_STATUS %031h during the second run, expected clear", bist_status));
+                return;
+            end
+            polls++;
+            tap_poll_status(bist_status);
+        end
+        if (polls == 0)
+            fail("MBIST_STATUS showed done at its first read after the second start");
+        if (bist_status !== {{(STATUS_BITS - 1){1'b0}}, 1'b1})
+            fail($sformatf("MBIST_STATUS %031h after the second run, expected done with every macro passing",
+                           bist_status));
+        if ($realtime - second_start < BIST_RUN * period_ns)
+            fail($sformatf("done %0.0f clk cycles after the second start, sooner than a run",
+                           ($realtime - second_start) / period_ns));
+        tap_ctrl(1'b0, running);
+        if (running !== 1'b0)
+            fail("MBIST_CTRL captured 1 after the second run was done");
+    endtask
+
+    // rst_n once a BIST run has begun in clk but before the TAP has seen busy, first 7 clk cycles after the
+    // Update-DR and then 3 clk cycles after the first BIST access. Each run must be dropped: core active reads
+    // 0, START is taken, done stays 0 for longer than a run, and a later start runs to its end.
+    task automatic bist_reset_test();
+        logic [STATUS_BITS-1:0] bist_status;
+        logic [3:0] captured;
+        logic running;
+        realtime started;
+        int errors_before;
+
+        power_on();
+        write_expect(IRQ_ENABLE, WORD, 32'h1, 1'b0, "IRQ_ENABLE");
+        errors_before = errors_so_far();
+        bist_start_reset(1'b0, "rst_n 7 clk cycles after the Update-DR", started);
+        if (errors_so_far() > errors_before)
+            return;
+        bist_start_reset(1'b1, "rst_n 3 clk cycles after the first BIST access", started);
+        if (errors_so_far() > errors_before)
+            return;
+
+        // neither run comes back to set done
+        u_jtag.scan_ir(IR_MBIST_STATUS, captured);
+        while ($realtime < started + (BIST_RUN + BIST_MARGIN) * period_ns) begin
+            tap_poll_status(bist_status);
+            if (bist_status !== '0) begin
+                fail($sformatf("MBIST_STATUS %031h after runs dropped by rst_n, expected clear", bist_status));
+                return;
+            end
+        end
+
+        tap_ctrl(1'b1, running);
+        if (running !== 1'b0)
+            fail("MBIST_CTRL captured 1 at the start after the dropped runs");
+        wait_status(CORE_ACTIVE, 1'b1, 2000, "BIST start after the dropped runs");
+        wait_bist_done(bist_status, 1'b1);
+        if (bist_status !== {{(STATUS_BITS - 1){1'b0}}, 1'b1})
+            fail($sformatf("MBIST_STATUS %031h after the run that followed the dropped ones, expected done and every pass",
+                           bist_status));
+    endtask
+
+    task automatic bist_start_reset(input logic after_access, input string what, output realtime started);
+        logic [159:0] data_out;
+        logic [31:0] status;
+        logic [31:0] unused;
+        logic [3:0] captured;
+        logic error;
+        logic running;
+        realtime update_before;
+        longint limit;
+        int accesses;
+        int cycles;
+
+        u_jtag.scan_ir(IR_MBIST_CTRL, captured);
+        update_before = u_jtag.update_time;
+        accesses = sram_model_pkg::bist_accesses;
+        fork
+            u_jtag.scan_dr(1, 160'h1, data_out);
+            begin
+                limit = clk_count + 2000;
+                if (after_access) begin
+                    while (sram_model_pkg::bist_accesses == accesses && clk_count < limit)
+                        @(posedge clk);
+                    repeat (2)
+                        @(posedge clk);
+                end else begin
+                    while (u_jtag.update_time == update_before && clk_count < limit)
+                        @(posedge clk);
+                    repeat (6)
+                        @(posedge clk);
+                end
+                #(period_ns / 3.0);
+                rst_n = 1'b0;
+                $display("note: %s at %0.1f ns, %0d BIST accesses before it", what, $realtime,
+                         sram_model_pkg::bist_accesses - accesses);
+                #80.0;
+                rst_n = 1'b1;
+            end
+        join
+        started = u_jtag.update_time;
+        if (data_out[0] !== 1'b0)
+            fail($sformatf("%s: MBIST_CTRL captured 1 before the start", what));
+
+        // once core ready is back the run is gone, and an empty frame runs
+        wait_status(CORE_READY, 1'b1, 200, {what, ": core ready"});
+        read_register(STATUS, status);
+        if (status[CORE_ACTIVE] !== 1'b0)
+            fail($sformatf("%s: STATUS %08h once core ready was back, core active expected low", what, status));
+        write_expect(FRAME, WORD, 32'h0000_0000, 1'b0, {what, ": FRAME"});
+        u_ahb.access(START, 1'b1, WORD, 32'h1, unused, error);
+        if (error) begin
+            fail($sformatf("%s: START answered ERROR", what));
+        end else begin
+            cycles = 0;
+            while (ahb_irq !== 1'b1 && cycles < 2000) begin
+                @(negedge hclk);
+                cycles++;
+            end
+            read_expect(IRQ_STATUS, WORD, 1'b0, 32'h1, 32'h3, {what, ": IRQ_STATUS after the empty frame"});
+            write_expect(IRQ_STATUS, WORD, 32'h3, 1'b0, {what, ": IRQ_STATUS clear"});
+        end
+        tap_ctrl(1'b0, running);
+        if (running !== 1'b0)
+            fail($sformatf("%s: MBIST_CTRL captured 1 after the run was dropped", what));
+    endtask
+
+    function automatic int errors_so_far();
+        return errors + u_dma.errors + u_egress.errors + u_jtag.errors + sram_model_pkg::complaints_seen;
+    endfunction
+
+    // about twice the cycles of each test, so that a hang ends early
+    function automatic longint test_budget(input string name);
+        case (name)
+            "workload": return 1500000;
+            "reset_tap", "mbist_fail", "mbist_fault", "bist_tck_stop", "bist_reset": return 200000;
+            "mbist_pass", "dma_stale": return 100000;
+            "reset_read", "reset_write", "empty_width": return 50000;
+            default: return 400000;
+        endcase
+    endfunction
+
+    task automatic run_test(input string name);
+        case (name)
+            "workload": workload_test();
+            "stalls": stalls_test();
+            "reset_core": reset_core_test();
+            "reset_ahb": reset_ahb_test();
+            "reset_tap": reset_tap_test();
+            "ahb": ahb_test();
+            "mbist_pass": mbist_pass_test();
+            "mbist_fail": mbist_fail_test();
+            "mbist_fault": mbist_fault_test();
+            "dma_stale": dma_stale_test();
+            "reset_start": reset_start_test();
+            "reset_read": reset_read_test();
+            "reset_write": reset_write_test();
+            "empty_width": empty_width_test();
+            "bist_tck_stop": bist_tck_stop_test();
+            "bist_reset": bist_reset_test();
+            default: fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+    // models and flags back to their defaults before a further test of the same run
+    task automatic bench_defaults();
+        u_dma.check_enable = 1'b0;
+        u_dma.keep_across_reset = 1'b0;
+        u_dma.ready_stall_pct = 0;
+        u_dma.valid_gap_pct = 0;
+        u_dma.pause_window = -1;
+        u_dma.hold_descriptor = -1;
+        u_egress.check_enable = 1'b0;
+        u_egress.check_data = 1'b1;
+        u_egress.stall_pct = 0;
+        u_egress.stop = 1'b0;
+        u_jtag.abort = 1'b0;
+        quiet = 1'b0;
+        tck_stopped = 1'b0;
+        test_mode = 1'b0;
+    endtask
+
     initial begin
+        string tests [$];
+        int first;
+
         errors = 0;
         clk_count = 0;
         deadline_cycles = 0;
@@ -1737,36 +2270,42 @@ module fpn_tb;
         scan_en = 1'b0;
         test_mode = 1'b0;
         scan_in = '0;
+        tck_stopped = 1'b0;
         test_name = "workload";
         case_name = "workload";
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("case=%s", case_name));
 
-        // about twice the cycles of each run, so that a hang ends early
-        case (test_name)
-            "workload": deadline_cycles = 1500000;
-            "reset_tap", "mbist_fail", "mbist_fault": deadline_cycles = 200000;
-            "mbist_pass", "dma_stale": deadline_cycles = 100000;
-            default: deadline_cycles = 400000;
-        endcase
+        // a run may name several tests, separated by commas, and each starts from its own power-on
+        first = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                tests.push_back(test_name.substr(first, i - 1));
+                first = i + 1;
+            end
+        foreach (tests[i])
+            deadline_cycles += test_budget(tests[i]);
 
-        case (test_name)
-            "workload": workload_test();
-            "stalls": stalls_test();
-            "reset_core": reset_core_test();
-            "reset_ahb": reset_ahb_test();
-            "reset_tap": reset_tap_test();
-            "ahb": ahb_test();
-            "mbist_pass": mbist_pass_test();
-            "mbist_fail": mbist_fail_test();
-            "mbist_fault": mbist_fault_test();
-            "dma_stale": dma_stale_test();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        foreach (tests[i]) begin
+            longint started;
+            realtime started_time;
+            int errors_before;
+            started = clk_count;
+            started_time = $realtime;
+            errors_before = errors_so_far();
+            if (i > 0)
+                bench_defaults();
+            run_test(tests[i]);
+            wait_cycles(10);
+            $display("note: %s ended after %0d clk cycles, %0.1f us", tests[i], clk_count - started,
+                     ($realtime - started_time) / 1000.0);
+            if (errors_so_far() > errors_before)
+                $display("BENCH FAIL: %s: %0d errors", tests[i], errors_so_far() - errors_before);
+            else
+                $display("note: %s passed", tests[i]);
+        end
 
-        wait_cycles(10);
-        errors += u_dma.errors + u_egress.errors + u_jtag.errors + sram_model_pkg::complaints_seen;
-        $display("note: %s ended after %0d clk cycles, %0.1f us", test_name, clk_count, $realtime / 1000.0);
+        errors = errors_so_far();
         if (errors == 0)
             $display("BENCH PASS");
         else

@@ -3,6 +3,11 @@ package sram_model_pkg;
     // rule violations seen by the macro models, for the bench's verdict
     int complaints_seen = 0;
 
+    // functional writes to the weight macros and BIST accesses, so that a bench can time a reset against them
+    int weight_writes_presented = 0;
+    int weight_writes = 0;
+    int bist_accesses = 0;
+
     function automatic int add_complaint();
         complaints_seen = complaints_seen + 1;
         return complaints_seen;

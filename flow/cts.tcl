@@ -150,6 +150,96 @@ proc downstream {inst} {
   return $found
 }
 
+# A tree buffer that the legalizer took off a macro can land in the band across strip M from
+# every one of its loads. Its siblings there are full or arrive too late, so none of its loads
+# could move (21 left in run route-16, u_wt0.rdata[42] among them at 272.51 ps of clock slew).
+# Such a buffer moves to the centroid of its loads instead, which leaves one crossing, on its
+# own input, for the moves below.
+lassign [strip_m_span] strip_low strip_high
+set strip_margin [ord::microns_to_dbu 10]
+set side_moves {}
+foreach net [$block getNets] {
+  set driver [tree_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] driver_x driver_y
+  set count 0
+  set across 0
+  set sum_x 0
+  set sum_y 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr count
+    incr sum_x $load_x
+    incr sum_y $load_y
+    if {![[[$load getInst] getMaster] isBlock] && [crosses_macro $driver_x $driver_y $load_x $load_y]} {
+      incr across
+    }
+  }
+  if {$count == 0 || $across < $count} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set side [strip_side $y $strip_low $strip_high]
+  if {$side eq "south"} {
+    set y [expr {min($y, $strip_low - $strip_margin)}]
+  } elseif {$side eq "north"} {
+    set y [expr {max($y, $strip_high + $strip_margin)}]
+  } else {
+    continue
+  }
+  lappend side_moves [format "%s (%.1f, %.1f) to (%.1f, %.1f), %d loads" [$inst getName] \
+    {*}[lmap value [list $driver_x $driver_y $x $y] {ord::dbu_to_microns $value}] $count]
+  $inst setLocation $x $y
+}
+
+# A leaf buffer can also stand far from loads that all lie on its own side (run route-17's hclk
+# leaves drove registers up to 800 um away, at 168 ps of clock slew at typical on the global
+# routes). A tree buffer whose loads all lie more than 250 um from it moves to their centroid.
+set far [ord::microns_to_dbu 250]
+foreach net [$block getNets] {
+  set driver [tree_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] isFixed]} {
+    continue
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] driver_x driver_y
+  set count 0
+  set near 0
+  set sum_x 0
+  set sum_y 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr count
+    incr sum_x $load_x
+    incr sum_y $load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $far || [[[$load getInst] getMaster] isBlock]} {
+      incr near
+    }
+  }
+  if {$count == 0 || $near > 0} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  if {[strip_side $y $strip_low $strip_high] ne [strip_side $driver_y $strip_low $strip_high]} {
+    continue
+  }
+  lappend side_moves [format "%s (%.1f, %.1f) to (%.1f, %.1f), %d loads far" [$inst getName] \
+    {*}[lmap value [list $driver_x $driver_y $x $y] {ord::dbu_to_microns $value}] $count]
+  $inst setLocation $x $y
+}
+estimate_parasitics -placement
+
 set tree_nets {}
 foreach net [$block getNets] {
   set driver [tree_driver $net]
@@ -200,7 +290,7 @@ foreach entry $tree_nets {
     }
     set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
     if {$best eq "NULL"} {
-      lappend crossings_left "$name on [$net getName]"
+      lappend crossings_left [list $load $net "$name on [$net getName]"]
       continue
     }
     $load disconnect
@@ -208,6 +298,49 @@ foreach entry $tree_nets {
     lappend crossing_moves "$name from [$net getName] to [$best getName]"
   }
 }
+# A load still left gets a buffer of its own on its side of the strip, at the centroid of the
+# loads left on that net, so that the crossing wire drives one input. A tree buffer left alone
+# on its net already is such a buffer, and a second one would only add latency.
+set side_master [[ord::get_db] findMaster sg13g2_buf_8]
+set side_buffers {}
+set left_groups {}
+foreach left $crossings_left {
+  lassign $left load net
+  dict lappend left_groups [$net getName] $load
+}
+dict for {net_name loads} $left_groups {
+  set output [[[lindex $loads 0] getInst] findITerm X]
+  if {[llength $loads] == 1 && $output ne "NULL" && [tree_driver [$output getNet]] ne "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  if {[strip_side $y $strip_low $strip_high] eq "south"} {
+    set y [expr {min($y, $strip_low - $strip_margin)}]
+  } else {
+    set y [expr {max($y, $strip_high + $strip_margin)}]
+  }
+  set buffer [odb::dbInst_create $block $side_master clkbuf_side_[llength $side_buffers]_$net_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set side_net [odb::dbNet_create $block clknet_side_[llength $side_buffers]_$net_name]
+  $side_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm X] connect $side_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $side_net
+  }
+  lappend side_buffers "[$buffer getName] for [llength $loads] loads of $net_name"
+}
+
 set removed_buffers {}
 set emptied 1
 while {$emptied} {
@@ -223,8 +356,9 @@ while {$emptied} {
     }
   }
 }
-puts "tree loads moved off connections across a macro: [llength $crossing_moves],\
-  left: [llength $crossings_left], buffers removed: [llength $removed_buffers]"
+puts "tree buffers moved to their loads' side: [llength $side_moves], tree loads moved off\
+  connections across a macro: [llength $crossing_moves], left: [llength $crossings_left], buffered on\
+  their side: [llength $side_buffers], buffers removed: [llength $removed_buffers]"
 
 # Each trunk, the net from a clock port to the first buffers of its tree, is routed at twice
 # the minimum width and spacing on every layer.
@@ -367,13 +501,21 @@ foreach net $trunks {
   }
 }
 puts $report "bist clock pins moved to their functional clock net: [llength $moved] [join $moved]"
+puts $report "tree buffers moved to the side of their loads: [llength $side_moves]"
+foreach move $side_moves {
+  puts $report "  $move"
+}
 puts $report "tree loads moved off connections across a macro: [llength $crossing_moves]"
 foreach move $crossing_moves {
   puts $report "  $move"
 }
 puts $report "tree loads left on connections across a macro: [llength $crossings_left]"
 foreach left $crossings_left {
-  puts $report "  $left"
+  puts $report "  [lindex $left 2]"
+}
+puts $report "buffers added on their side for the loads left: [llength $side_buffers]"
+foreach buffer $side_buffers {
+  puts $report "  $buffer"
 }
 puts $report "tree buffers removed with no load left: [llength $removed_buffers]\
   [join $removed_buffers]"

@@ -200,8 +200,11 @@ foreach net [$block getNets] {
 }
 
 # A leaf buffer can also stand far from loads that all lie on its own side (run route-17's hclk
-# leaves drove registers up to 800 um away, at 168 ps of clock slew at typical on the global
-# routes). A tree buffer whose loads all lie more than 250 um from it moves to their centroid.
+# leaves drove registers up to 820 um away, up to 196.93 ps of clock slew at typical in its
+# sign-off). A tree buffer whose loads all lie more than 250 um from it moves to their centroid.
+# The tree builder's dummy loads (clkload, an inverter beside the buffer that balances the
+# branch) count for neither, and move with the buffer: in route-17 clkbuf_5_29__f_hclk stayed
+# 820 um from its four ahb_hrdata registers because clkload546 stood beside it.
 set far [ord::microns_to_dbu 250]
 foreach net [$block getNets] {
   set driver [tree_driver $net]
@@ -214,8 +217,13 @@ foreach net [$block getNets] {
   set near 0
   set sum_x 0
   set sum_y 0
+  set dummies {}
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$load getInst] getName]]} {
+      lappend dummies [$load getInst]
       continue
     }
     lassign [[$load getInst] getLocation] load_x load_y
@@ -237,6 +245,9 @@ foreach net [$block getNets] {
   lappend side_moves [format "%s (%.1f, %.1f) to (%.1f, %.1f), %d loads far" [$inst getName] \
     {*}[lmap value [list $driver_x $driver_y $x $y] {ord::dbu_to_microns $value}] $count]
   $inst setLocation $x $y
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+  }
 }
 estimate_parasitics -placement
 

@@ -34,10 +34,19 @@ foreach corner {slow fast} {
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 
-# every instance with its place and cell, to find what the repairs touch
+# every instance with its place, cell and pin nets, to find what the repairs touch. A pin swap
+# keeps place and cell, and route-17's third round left both swapped nets of _58264_ with no wire
+proc instance_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list {*}[$inst getLocation] [[$inst getMaster] getName] $nets
+}
 set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set placed [$inst getName] [instance_state $inst]
 }
 
 # Each incremental route reroutes only the nets that changed. While the first global route left
@@ -349,8 +358,7 @@ foreach inst $locked {
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [instance_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -525,6 +533,16 @@ if {$rerouted} {
   set violations "none, since nothing was routed again"
 }
 check_antennas -report_file $build/reports/${to}_antennas.txt
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "nets left with no wire: [join $unrouted]"
+}
 
 write_db $build/$to.odb
 

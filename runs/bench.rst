@@ -88,7 +88,56 @@ The cycles and CPU times below are those of the bench run of the testbench and R
      - 320
      - 0.01
 
-The runs took 40.7 s of CPU in all against the 40 s that the bench is held to, on a machine with a
+Two further runs each hold several tests, every test from its own power-on, since the sign-off
+allows at most twelve runs. They come from commit 0d9149e. Their cycles are the simulated time
+over the clk period (953 and 946 us), and their times are wall-clock seconds of single Verilator
+runs on the RTL of commit aa1770c, four at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 52 10 8
+
+   * - run
+     - case
+     - checks
+     - clk cycles
+     - CPU (s)
+   * - ``reset_start``, ``reset_read``, ``reset_write``, ``empty_width``
+     - tiny
+     - ``hresetn`` just after START (no frame, or the started 4 x 3 frame at its size), ``rst_n``
+       from 70 to 130 ns into a weight read (ERROR or the right data), ``rst_n`` half a period
+       after a weight write reached the macro (every word old or new, nothing else changed), done
+       latency of frames with W3 = 0 against a 0 x 0 frame
+     - 112,000
+     - 4.9 (wall)
+   * - ``bist_tck_stop``, ``bist_reset``
+     - none
+     - ``tck`` stopped in Run-Test/Idle for 42,000 clk cycles after a start (MBIST_CTRL captures 0
+       after the run, a second start is taken and reports its own result), ``rst_n`` 7 clk cycles
+       after a start and after the first BIST access (no run, START accepted, done stays 0)
+     - 111,000
+     - 3.0 (wall)
+
+The SRAM model of the weight macros also fails a run when A_MEN, A_WEN, A_REN, A_ADDR, A_DIN or
+A_BM change more than a quarter clk period after a rising A_CLK, from the macro's first write on.
+Each of the six tests, and ``reset_core`` through that check, failed on the RTL of commit a948086,
+before the mends::
+
+    dma: descriptor 0 is 02000099, expected 02000011 at 992.7 ns
+    read of 4228 with rst_n 100.0 ns after its address phase answered OKAY with 00000000,
+        expected c02d5058 or ERROR
+    fpn_tb.dut.u_wt0.u_macro: A_MEN A_WEN A_ADDR A_DIN A_BM changed at 10460.09 ns, 4.26 ns
+        after a rising edge of A_CLK (at most 2.13 ns allowed)
+    FRAME 00ff0000: done 1153 hclk cycles after START, 9 for a frame of 0 x 0
+    MBIST_CTRL captured 1 in all four scans after TCK restarted, with the run ended
+    rst_n 7 clk cycles after the Update-DR: STATUS 00000006 once core ready was back, core
+        active expected low
+
+On commit aa1770c every run passes, and the sign-off bench passes 17 of 17 items, with 60 s of
+runs on a machine running a layout beside it. The tests ran on RTL only before the layout run; the
+sign-off's gate simulation runs them on its netlists.
+
+The first ten runs took 40.7 s of CPU in all against the 40 s that the bench is held to, on a machine with a
 load average near 5. The same run gave these figures::
 
     figures: bench_cycles=7.0152e+05 bench_p3_pixel_cycles=365.03 bench_halo_recompute_pct=22.37

@@ -791,6 +791,36 @@ judged on route-3's layout are in the power grid record.
      - 0 / 0
      - 57.7%
      - 45,616
+   * - route-17
+     - 5664a1b
+     - global route stage
+     - -0.274
+     - -0.459
+     - +0.051 fast
+     - 0
+     - not reached
+     - 57.8%
+     -
+   * - route-17
+     - 5664a1b
+     - detailed route
+     - -0.370
+     - -0.553
+     - -0.095 fast
+     - 0
+     - 0
+     - 57.8%
+     -
+   * - route-17
+     - 5664a1b
+     - final, sign-off (setup at slow, hold at fast)
+     - +0.107
+     - 0
+     - +0.023 fast
+     - 0
+     - 0 / not ended
+     - 57.8%
+     -
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -804,8 +834,8 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-16 is the latest run with a final database and a sign-off verdict; its final row gives the
-sign-off's figures, and the rows before it the flow's. Route-15 was stopped after its detailed
+Route-17 is the latest run with a final database and a sign-off verdict; its final row gives the
+sign-off's figures, and the rows before it the flow's, as for route-16. Route-15 was stopped after its detailed
 route, and its short record is a section of route-16's. Route-10, route-11, route-12 and route-12b
 were stopped in their first ECO rounds and have no final database, and route-14 stopped after
 its detailed route; its short record is a section of route-13's.

@@ -5,7 +5,7 @@ features C5, C4 and C3 from the frame-store DMA, computes the 32-channel pyramid
 and P3 depth-first, tile by tile, and streams them to the detection head. It is one flat block in
 IHP SG13G2 with twelve SRAM macros, clocked at 117.5 MHz, with 14 MAC lanes.
 
-![final layout, run route-16](runs/route-16.png)
+![final layout, run route-17](runs/route-17.png)
 
 The specification is doc/spec.rst, the ports and registers are doc/interface.rst, chip
 integration's reference (pins, taps, power, clocks, resets, test access, views) is
@@ -14,64 +14,77 @@ holds the table of the runs and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. Run route-16 (`make signoff` from
-a clean checkout of commit f31bd3c at 7 threads, continued from its first ECO round at commit
-4876aea and from its final stage at commit 1d190e7 at 8 threads, each later commit changing only
-the stage it was taken up at) ended SIGNOFF FAIL on record alone, whose figures
-(excepted endpoints 16,184 against 16,222, wire length 6.10 against 6.31 m) were renewed from
-this run in runs/signoff.csv, with clocks open on two clock pins' slew. Every other sign-off
-check passes: slack, electrical, port skew, DRC, LVS, antennas, equivalence, gate simulation,
-IR drop, power, bench, coverage and mutants. Of the own checks, floorplan, reset_x, scan_shift,
-bist_cycles, clock_trunk_width, em_derated (88.3% in BIST, 77.4% in the workload) and
-peak_power pass. Every miss is in signoff/pending with its figure.
+The block is not signed off, and release 1.0 has not been made. The RTL changed at commit aa1770c
+to mend five defects at one-sided resets, a stopped TCK and an empty frame (review findings R33 to
+R37), so the block was laid out again. Run route-17 (synthesis to placement from a clean checkout
+of aa1770c at 7 threads, the clock tree and global route at commit 5664a1b at 4 threads, the
+detailed route, ECO and final stages at 7 threads; earlier stages have the same inputs at both
+commits) reached sign-off at commit 5664a1b. Parasitics, routing, LVS and gate simulation fail and clocks
+stays open (below); slack, electrical, port skew, crossings, equivalence, IR drop, power, bench,
+coverage, mutants and the RTL checks pass. Its DRC check had not ended when these records were
+written, so the run has no verdict line here. Of the own checks, reset_x, scan_shift, bist_cycles
+and clock_trunk_width pass on its final database; em_derated and peak_power, which read the
+sign-off's power reports, were not run on it.
+
+Two faults of the flow showed in route-17 and are mended at commit 8d1d4fa, which no run has
+taken to sign-off yet. The third ECO round made one pin swap and routed nothing, so two nets
+(net8570, _24120_) reached the final database with no wire, and the parasitics check failed on
+them. And one hclk leaf buffer stayed 820 um from its four registers, which see up to 196.93 ps
+of clock slew against 150 ps, because the tree builder's dummy load beside it counted as a near
+load. Every miss is in signoff/pending with its figure.
 
 Closed:
-- Specification, interface, review, reference model and RTL (frozen at commit 3dc9b1c, with two
-  reasoned changes since).
-- The testbench: all 15 sign-off bench items, coverage 97.7% of lines and 97.5% of branches,
-  mutants 28 of 30 and 16 of 20 in control; each survivor has a written argument in the bench's
-  record.
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 9edcbee, 19
-  minutes at 4 jobs and 4 threads beside other runs; later commits change records only).
+- Specification, interface, review, reference model and RTL (frozen at commit 3dc9b1c; changed
+  since for two reasoned fixes and for the five mends of commit aa1770c).
+- The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
+  seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-17
+  sign-off).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 5664a1b, 32
+  minutes at 4 jobs and 4 threads beside a layout run; later commits change the ECO and clock tree
+  stages, which CI does not run, and records).
 - Routability: no edge over capacity after the first global route, antennas repaired before the
-  detailed route, and every detailed route of route-16, ECO rounds included, ends with no marker.
-  TopMetal1 gaps between supply trunks no longer count as tracks (route-14 and route-15: 17
-  markers on one net laid through macro obstructions).
-- Setup and hold at every mode and corner (route-16's sign-off: +0.033 ns setup at slow, +0.021
-  ns hold at fast).
-- Electrical: slew, capacitance and fanout within the Liberty limits at every corner.
-- Port skew of every clock within its bound (clk 0.448 ns of the mean against 0.5 ns).
-- Supply current: every supply wire and via within 50% of the LEF's DC limits at 1.25 times the
-  current of both power runs (em_derated; route-13 had 126.1% on one Metal1 segment in BIST).
+  detailed route, and every detailed route of route-17, ECO rounds included, ends with no marker.
+- Setup and hold at every mode and corner (route-17's sign-off: slack passes, 60 of 60 items).
+- Electrical: slew, capacitance and fanout within the Liberty limits at every corner (route-17).
 - Clock trunks: drawn at twice the minimum width from each clock port to its first buffer, with no
-  wire of minimum width and no port diode (clock_trunk_width passes).
+  wire of minimum width and no port diode (clock_trunk_width passes on route-17).
+- Documents: the first access after each reset, weight access timing, the MBIST_CTRL handshake and
+  MBIST_STATUS copy, empty frames, refusals, STATUS timing, clock ranges, the crossing constraints
+  and the throughput figures' quad are stated as the repaired design behaves.
 - Views for chip integration: `make handoff` builds them from a final database and checks the
-  abstract, the keep-out and each timing model against the flat block (done on route-16's
-  database).
+  abstract, the keep-out and each timing model against the flat block (last done on route-16's
+  database, not yet on route-17's).
 - Power and drop report of both power runs (`make power-report`, route-9) and the clock arrival
   report of any stage database (`make clock-report`).
 
 Open:
-- Clock-pin slew: 2 of 8,351 clock pins over 150 ps at typical, the worst 272.51 ps at
-  `u_wt0.rdata[42]`, a register that hangs on an upper-level net of the tree across strip M.
+- Route-17's final database has two unrouted nets, on which parasitics, routing and LVS fail; the
+  ECO is mended at commit 8d1d4fa and must be run again from its first round.
+- Gate simulation of route-17's synthesized netlist fails in every run at its second seed, at
+  22.6 ns in the power-up reset, on the macro model's rule against an access beside a change of
+  A_BIST_EN. The probable cause is the reset of the weight store's enables that commit aa1770c
+  made assert on clk edges, which leaves them random for two edges at power-up; the RTL has no fix
+  yet. The runs on the final netlist pass.
+- Clock-pin slew: 4 of 8,377 clock pins over 150 ps at typical in route-17, the worst 196.93 ps at
+  `u_ahb_slave.ahb_hrdata[14]`; the clock tree is mended at commit 8d1d4fa and not yet laid out.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.
-- The bench's run time (51 s of simulation in route-16's sign-off, beside 12 other jobs, against
-  40 s); a testbench
-  change measured at 9% fewer instructions would not reach the bound and is not applied (the
-  bench's record).
+- The bench's run time (60 s of runs in the sign-off bench at commit aa1770c, against 40 s); a
+  testbench change measured at 9% fewer instructions would not reach the bound and is not applied
+  (the bench's record).
 
 ## Targets
 
-The figures are those of run route-16's final database and sign-off (commit 1d190e7), unless a
-row names another run.
+The figures are those of run route-17's final database and sign-off (commit 5664a1b), whose two
+unrouted nets are listed under Open, where a row names route-17, and otherwise those of run
+route-16 (commit 1d190e7) or of the run that the row names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.51 ns, setup at slow with 5% OCV | +0.033 ns at slow in func and bist (`u_operand_stage.byte_hot[36]` to `u_operand_stage.act[86]`); fast +2.978 ns | signoff slack, route-16 |
-| hold | at slow and fast | +0.071 ns at slow, +0.021 ns at fast | signoff slack, route-16 |
+| core clock | 8.51 ns, setup at slow with 5% OCV | +0.107 ns at slow in func and bist (`u_operand_stage.byte_hot[23]` to `u_operand_stage.act[78]`); fast +2.939 ns | signoff slack, route-17 |
+| hold | at slow and fast | +0.143 ns at slow, +0.023 ns at fast | signoff slack, route-17 |
 | port skew | 0.5 ns of the mean (with macros) | 0.448 ns at slow, 0 of 283 over (`u_output_buffer.fifo_count[0]`) | signoff clocks, route-16 |
-| clock-pin slew | 150 ps at typical | 272.51 ps on 2 of 8,351 pins (`u_wt0.rdata[42]`) | signoff clocks, route-16 |
+| clock-pin slew | 150 ps at typical | 196.93 ps on 4 of 8,377 pins (`u_ahb_slave.ahb_hrdata[14]`) | signoff clocks, route-17 |
 | capacitance and slew | Liberty limits | within at every corner (worst 57.41 fF of 64 fF; SRAM input slew 0.516 ns of 0.595 ns) | signoff electrical, route-16 |
 | timing at placement | -0.43 ns (5% of the period) | -0.21 ns in func and bist (place-6); +0.01 ns on main's floorplan with the flow's constraints (route-5a, commit cfcab30) | flow, stage 3_2_place |
 | cells | 62,000, twice the planned 31,000 | 45,616 buffers and ties aside | signoff size, route-16 |
@@ -83,13 +96,13 @@ row names another run.
 | lane region density | at most 65% | 49.1% | placement, run place-5 |
 | static IR drop | 1.6% at peak power | 0.669% VDD, 0.664% VSS in BIST (peak, 138.2 mW); 0.525% VDD, 0.541% VSS in the workload (65.8 mW) | signoff ir, route-16 |
 | supply current | 50% of DCCURRENTDENSITY at 1.25x | 88.3% in BIST (Metal5, VDD at (848.1, 18.9 um); Metal1 76.9%), 77.4% in the workload (Metal1) | em_derated, route-16 |
-| clock trunks | twice minimum width and spacing | no narrower wire on clk (803.3 um), hclk (885.4 um) or tck (880.9 um) | clock_trunk_width, route-16 |
-| BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-16 |
-| scan | 8 chains on clk within 10%, 1 on hclk | 993 flops on each clk chain (spread 0%), 121 on hclk, all flush on the final netlist | scan_shift, route-16 |
-| coverage | 90% of lines and branches | 97.7% and 97.5% | signoff coverage, route-16 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | signoff mutants, route-16 |
-| DRC, LVS, antenna | none | no marker, LVS clean, no net over the ratio | signoff drc, lvs, antenna, route-16 |
-| bench run time | 40 s | 51 s, the sum of the runs' wall times beside 12 other jobs | signoff bench, route-16 |
+| clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-17 |
+| BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-17 |
+| scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-17 |
+| coverage | 90% of lines and branches | passes (4 of 4 items) | signoff coverage, route-17 |
+| mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items) | signoff mutants, route-17 |
+| DRC, LVS, antenna | none | route-17: LVS fails on the two open nets, no net over the antenna ratio, DRC not ended at landing; route-16: no marker, LVS clean | signoff drc, lvs, antenna |
+| bench run time | 40 s | 86 s, the sum of the runs' wall times beside the other sign-off jobs and a power run (60 s at commit aa1770c beside one layout run) | signoff bench, route-17 |
 
 ## Building and testing
 

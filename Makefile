@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all cases lint bench mutants coverage early floorplan-check ci signoff handoff clean
+.PHONY: all cases lint bench macro-models mutants coverage early floorplan-check ci signoff handoff clean
 
 all: place
 
@@ -22,6 +22,10 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/fpn.toml --only lock,design,bench -j $(JOBS) --out build/signoff-ci-bench
 
+# the SRAM models' rule against an access beside a BIST enable change, and its power-on window
+macro-models:
+	tests/macro_models/run.sh build/macro_models
+
 mutants:
 	$(SIGNOFF) run signoff/fpn.toml --only mutants -j $(JOBS) --out build/signoff-ci-mutants
 
@@ -35,7 +39,7 @@ floorplan-check: build/fpn/3_1_gpl.odb
 	FLOORPLAN_DB=build/fpn/3_1_gpl.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	bash tests/floorplan/keepout_fails.sh build/fpn/3_1_gpl.odb
 
-ci: bench coverage mutants flow-ci early floorplan-check
+ci: bench macro-models coverage mutants flow-ci early floorplan-check
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: $(FPN_BUILD)/6_final.gds $(FPN_BUILD)/6_final.v

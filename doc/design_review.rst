@@ -7,8 +7,9 @@ counts against the floorplan, timing and power budgets, and the hazards of the d
 and modes. Every fault that could be shown with a failing case is listed below with its fix and the
 test or run that covers it. R1 to R15 come from the first pass. R16 to R20 come from a second pass
 over the plan and the requirements after those fixes. R21 to R32 are faults of the physical plan
-that the runs of the back end showed, and R33 to R37 are faults of the RTL found by verification
-after layout. Testbench runs are named as in the testbench, and runs of the
+that the runs of the back end showed, R33 to R37 are faults of the RTL found by verification
+after layout, and R38 and R39 are faults of the testbench that the gate simulation and mutants checks
+of the sign-off showed. Testbench runs are named as in the testbench, and runs of the
 physical flow by their run record.
 
 .. list-table::
@@ -304,3 +305,26 @@ physical flow by their run record.
      - minor
      - The walk ends at once when either quad count is 0.
      - empty_width (done latency of W3 = 0 frames against a 0 x 0 frame)
+   * - R38
+     - Gate simulation of the synthesized netlist with random start values: at the second rising clk
+       edge of the power-on reset, a weight macro saw a read from the weight store's enables and
+       A_BIST_EN at 1 from the BIST enable's delay flops, both still at their power-up values, and
+       at the third edge A_BIST_EN fell. The macro model reported an access beside a change of
+       A_BIST_EN, although the integration rules let clk run three rising edges under the power-on
+       reset before the block's state is defined, and the contents are undefined until the weights
+       are loaded.
+     - minor
+     - The macro models check the BIST enable rule from a port's fourth rising clock edge on,
+       against the inputs seen at its third. A BIST enable that falls one cycle after an operation
+       still fails the check (bench record, section Power-on window of the macro models).
+     - every gate simulation run; mbist_pass and reset_core for a BIST enable change beside an
+       operation after the power-on window
+   * - R39
+     - Mutants that reload the weight read data register from the current macro and half selects
+       after the read (host_3 held at 1, or its condition inverted) survived, because the reset_read
+       sweep read the low half of a word in u_wt0, whose selects equal their reset values. With
+       ``rst_n`` cutting a read of another macro or half, such a register returns another word with
+       OKAY.
+     - minor
+     - reset_read sweeps the reset time also over a read of the high half of a word in u_wt2.
+     - reset_read (both sweeps, with at least one ERROR and one OKAY answer in each)

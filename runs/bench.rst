@@ -105,7 +105,8 @@ runs on the RTL of commit aa1770c, four at a time.
    * - ``reset_start``, ``reset_read``, ``reset_write``, ``empty_width``
      - tiny
      - ``hresetn`` just after START (no frame, or the started 4 x 3 frame at its size), ``rst_n``
-       from 70 to 130 ns into a weight read (ERROR or the right data), ``rst_n`` half a period
+       from 70 to 130 ns into a weight read of u_wt0's bits 31:0 and of u_wt2's bits 63:32 (ERROR
+       or the right data, each answer seen at least once), ``rst_n`` half a period
        after a weight write reached the macro (every word old or new, nothing else changed), done
        latency of frames with W3 = 0 against a 0 x 0 frame
      - 112,000
@@ -136,6 +137,43 @@ before the mends::
 On commit aa1770c every run passes, and the sign-off bench passes 17 of 17 items, with 60 s of
 runs on a machine running a layout beside it. The tests ran on RTL only before the layout run; the
 sign-off's gate simulation runs them on its netlists.
+
+Power-on window of the macro models
+-----------------------------------
+
+Route-17's sign-off ran the gate simulation of the synthesized netlist at a second seed, with
+random start values, and every one of its twelve runs failed at the same time::
+
+    BENCH FAIL: fpn_tb.dut.u_u_wt0.u_macro: A_BIST_EN changed next to an operation at 22.6 ns
+
+The runs on the final netlist passed at both seeds. A copy of the weight macro model that prints its
+inputs at each rising A_CLK edge, built with the sign-off's own gate simulation command line on the
+same synthesized netlist, showed the cause (``mbist_pass`` at the second seed; ``rst_n`` is low from
+2 ns)::
+
+    5.55 ns   A_MEN 0 A_WEN 0 A_REN 0 A_BIST_EN 1
+    14.06 ns  A_MEN 1 A_WEN 0 A_REN 1 A_BIST_EN 1
+    22.57 ns  A_MEN 0 A_WEN 0 A_REN 0 A_BIST_EN 0
+    31.09 ns and on, to 82.14 ns: all 0
+
+At the second edge of the power-on reset, the weight store's enables still held their power-up
+values, because its reset asserts on clk edges, and so did the two flops that delay the BIST enable,
+which no reset clears. From the third edge on, every input was at its reset value. The interface
+specification's integration rules give clk three rising edges under the power-on reset for exactly
+this, and the weight contents are undefined until the weights are loaded, so an access beside the
+enable change in that window can spoil nothing that the block keeps. The models had armed their
+rule at the first edge with no operation, which random start values can make the first edge.
+
+Both SRAM models now check the rule from a port's fourth rising clock edge on, against the inputs
+seen at its third. The standalone test ``make macro-models`` (tests/macro_models) drives one read
+and one enable change into both models and expects a report for a read at the third edge or later
+and none for a read at the second. It fails on the models of commit e166c01, which reported the
+read at the second edge::
+
+    FAIL: read at edge 2, enable change after it: 2 complaints, expected 0
+
+On the new models the same gate simulation build passed all twelve of the failing runs at the
+second seed.
 
 The first ten runs took 40.7 s of CPU in all against the 40 s that the bench is held to, on a machine with a
 load average near 5. The same run gave these figures::

@@ -1836,57 +1836,83 @@ module fpn_tb;
     endtask
 
     // rst_n while a weight read is in flight must end it with ERROR, or with OKAY and the word's data, at
-    // every reset time of the sweep
+    // every reset time of the sweep. The sweep runs for the low half of a word in u_wt0 and again for the
+    // high half of a word in u_wt2, whose macro and half selects differ from their reset values, so that a
+    // read data register loaded from the selects after the reset returns another word.
     task automatic reset_read_test();
-        logic [31:0] low;
-        logic [31:0] high;
+        logic [31:0] words [2][2];
+        logic [15:0] addresses [2];
+        string       names [2];
+        logic [31:0] expected;
         logic [31:0] data;
-        logic [15:0] address;
         logic error;
         int unsigned tag;
         int refused;
         int answered;
+        logic wrong;
         realtime delay;
         realtime hold;
 
         power_on();
-        low = 32'hc02d_5058;
-        high = 32'h3fd2_afa7;
-        address = weight_address(0, 69, 0);
-        write_expect(address, WORD, low, 1'b0, "word 69 of u_wt0, bits 31:0");
-        write_expect(address + 16'h4, WORD, high, 1'b0, "word 69 of u_wt0, bits 63:32");
-        read_expect(address, WORD, 1'b0, low, 32'hffff_ffff, "word 69 of u_wt0");
+        words[0][0] = 32'hc02d_5058;
+        words[0][1] = 32'h3fd2_afa7;
+        words[1][0] = 32'h96e1_5a0f;
+        words[1][1] = 32'h6b3c_e294;
+        addresses[0] = weight_address(0, 69, 0);
+        addresses[1] = weight_address(2, 69, 0);
+        names[0] = "word 69 of u_wt0";
+        names[1] = "word 69 of u_wt2";
+        for (int target = 0; target < 2; target++) begin
+            write_expect(addresses[target], WORD, words[target][0], 1'b0, {names[target], ", bits 31:0"});
+            write_expect(addresses[target] + 16'h4, WORD, words[target][1], 1'b0, {names[target], ", bits 63:32"});
+        end
+        read_expect(addresses[0], WORD, 1'b0, words[0][0], 32'hffff_ffff, names[0]);
+        read_expect(addresses[1] + 16'h4, WORD, 1'b0, words[1][1], 32'hffff_ffff, names[1]);
 
         // 70 to 130 ns after the edge that takes the address, held for 60 to 80 ns
-        refused = 0;
-        answered = 0;
-        for (int step = 0; step <= 120; step++) begin
-            delay = 70.0 + 0.5 * step;
-            hold = 60.0 + 10.0 * (step % 3);
-            u_ahb.submit(address, 1'b0, WORD, 32'h0, tag);
-            wait_address_phase_end(tag);
-            #(delay);
-            rst_n = 1'b0;
-            #(hold);
-            rst_n = 1'b1;
-            u_ahb.collect(tag, data, error);
-            if (error) begin
-                refused++;
-            end else if (data !== low) begin
-                fail($sformatf("read of %04h with rst_n %0.1f ns after its address phase answered OKAY with %08h, expected %08h or ERROR",
-                               address, delay, data, low));
+        for (int target = 0; target < 2; target++) begin
+            logic [15:0] address;
+            address = addresses[target] + 16'(target << 2);
+            expected = words[target][target];
+            refused = 0;
+            answered = 0;
+            wrong = 1'b0;
+            for (int step = 0; step <= 120; step++) begin
+                delay = 70.0 + 0.5 * step;
+                hold = 60.0 + 10.0 * (step % 3);
+                u_ahb.submit(address, 1'b0, WORD, 32'h0, tag);
+                wait_address_phase_end(tag);
+                #(delay);
+                rst_n = 1'b0;
+                #(hold);
+                rst_n = 1'b1;
+                u_ahb.collect(tag, data, error);
+                if (error) begin
+                    refused++;
+                end else if (data !== expected) begin
+                    fail($sformatf("read of %04h with rst_n %0.1f ns after its address phase answered OKAY with %08h, expected %08h or ERROR",
+                                   address, delay, data, expected));
+                    wrong = 1'b1;
+                    wait_status(CORE_READY, 1'b1, 200, "core ready after rst_n");
+                    break;
+                end else begin
+                    answered++;
+                end
                 wait_status(CORE_READY, 1'b1, 200, "core ready after rst_n");
-                break;
-            end else begin
-                answered++;
             end
-            wait_status(CORE_READY, 1'b1, 200, "core ready after rst_n");
+            $display("note: reset_read: %s: %0d reads ended with ERROR and %0d with the word", names[target], refused,
+                     answered);
+            if (refused == 0)
+                fail($sformatf("reset_read: rst_n never caught a read of %s in flight", names[target]));
+            if (answered == 0 && !wrong)
+                fail($sformatf("reset_read: no read of %s ended with OKAY across rst_n", names[target]));
         end
-        $display("note: reset_read: %0d reads ended with ERROR and %0d with the word", refused, answered);
-        if (refused == 0)
-            fail("reset_read: rst_n never caught a read in flight");
-        read_expect(address, WORD, 1'b0, low, 32'hffff_ffff, "word 69 of u_wt0 after the resets");
-        read_expect(address + 16'h4, WORD, 1'b0, high, 32'hffff_ffff, "word 69 of u_wt0 after the resets");
+        for (int target = 0; target < 2; target++) begin
+            read_expect(addresses[target], WORD, 1'b0, words[target][0], 32'hffff_ffff,
+                        {names[target], " after the resets"});
+            read_expect(addresses[target] + 16'h4, WORD, 1'b0, words[target][1], 32'hffff_ffff,
+                        {names[target], " after the resets"});
+        end
     endtask
 
     // rst_n half a clk period after a weight write reaches a macro, and half a period after the macro has

@@ -31,7 +31,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     int    fault_bit;
     int    fault_value;
 
-    logic armed;
+    int   edges;
     logic enable_last;
     logic operation_last;
     int   complaints;
@@ -72,7 +72,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         fault_address = 0;
         fault_bit = 0;
         fault_value = 0;
-        armed = 1'b0;
+        edges = 0;
         enable_last = 1'b0;
         operation_last = 1'b0;
         complaints = 0;
@@ -101,12 +101,15 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
             memory[i] = stuck(i[8:0], {$urandom, $urandom});
     end
 
-    // no read, write or write-through in the cycles either side of an A_BIST_EN change
+    // No read, write or write-through in the cycles either side of an A_BIST_EN change. The block's
+    // integration rules give clk three rising edges under the power-on reset, before which the flops
+    // that drive the macro hold their power-up values and the contents are undefined, so the rules hold
+    // from the fourth rising edge on, against the inputs seen at the third.
     task automatic check_rules();
         logic operation;
         operation = (A_MEN && (A_WEN || A_REN)) || (A_BIST_MEN && (A_BIST_WEN || A_BIST_REN));
-        if (!armed) begin
-            armed = !operation;
+        if (edges < 3) begin
+            edges++;
         end else begin
             if (A_BIST_EN != enable_last && (operation || operation_last))
                 complain("A_BIST_EN changed next to an operation");

@@ -49,7 +49,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int    fault_value;
 
     // rule state of port A (0) and port B (1)
-    logic armed [2];
+    int   edges [2];
     logic enable_last [2];
     logic operation_last [2];
     int   complaints;
@@ -87,7 +87,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         fault_bit = 0;
         fault_value = 0;
         for (int port = 0; port < 2; port++) begin
-            armed[port] = 1'b0;
+            edges[port] = 0;
             enable_last[port] = 1'b0;
             operation_last[port] = 1'b0;
         end
@@ -118,7 +118,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             memory[i] = stuck(i[8:0], $urandom);
     end
 
-    // no read, write or write-through in the cycles either side of a *_BIST_EN change
+    // No read, write or write-through in the cycles either side of a *_BIST_EN change. The block's
+    // integration rules give clk three rising edges under the power-on reset, before which the flops
+    // that drive the macro hold their power-up values and the contents are undefined, so the rules hold
+    // from a port's fourth rising clock edge on, against the inputs seen at its third.
     task automatic check_rules(input int port, input logic men, input logic wen, input logic ren,
                                input logic bist_men, input logic bist_wen, input logic bist_ren, input logic bist_en,
                                input logic dly);
@@ -126,8 +129,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         string name;
         name = port == 0 ? "A" : "B";
         operation = (men && (wen || ren)) || (bist_men && (bist_wen || bist_ren));
-        if (!armed[port]) begin
-            armed[port] = !operation;
+        if (edges[port] < 3) begin
+            edges[port]++;
         end else begin
             if (bist_en != enable_last[port] && (operation || operation_last[port]))
                 complain({name, "_BIST_EN changed next to an operation"});

@@ -110,7 +110,8 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It runs the testbench and the mutants through `signoff`, the flow through global placement, an
+It runs the testbench and the mutants through `signoff`, the SRAM models' test of their BIST
+enable rule (`make macro-models`), the flow through global placement, an
 early sign-off run on the placed database and the floorplan check. `make place` builds the
 database through detailed placement, `make gds` through the stream, and `make signoff` rebuilds
 everything from a clean checkout and runs the full sign-off with the project's own checks.

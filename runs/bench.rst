@@ -109,8 +109,8 @@ runs on the RTL of commit aa1770c, four at a time.
        or the right data, each answer seen at least once), ``rst_n`` half a period
        after a weight write reached the macro (every word old or new, nothing else changed), done
        latency of frames with W3 = 0 against a 0 x 0 frame
-     - 112,000
-     - 4.9 (wall)
+     - 117,000
+     - 5.2 (wall, commit bd48537)
    * - ``bist_tck_stop``, ``bist_reset``
      - none
      - ``tck`` stopped in Run-Test/Idle for 42,000 clk cycles after a start (MBIST_CTRL captures 0
@@ -135,7 +135,9 @@ before the mends::
         active expected low
 
 On commit aa1770c every run passes, and the sign-off bench passes 17 of 17 items, with 60 s of
-runs on a machine running a layout beside it. The tests ran on RTL only before the layout run; the
+runs on a machine running a layout beside it. With the second ``reset_read`` sweep (commit bd48537)
+the bench passed 17 of 17 items again (``make bench JOBS=3``), with 66 s of runs beside a layout
+run. The tests ran on RTL only before the layout run; the
 sign-off's gate simulation runs them on its netlists.
 
 Power-on window of the macro models
@@ -336,6 +338,65 @@ flip-flop at 1 as the reset asserted at power-on in every run started from all o
 1 in every collar when ``rst_n`` cut the BIST run of ``mbist_fail``, and ``return_1`` at 1 when
 ``rst_n`` cut the packet of ``reset_core``. ``high_wr_en`` was never at 1 when ``rst_n`` asserted in
 mid-frame.
+
+Surviving mutants of route-17's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of route-17's sign-off (commit 5664a1b) drew its mutants from the mended RTL of
+commit aa1770c and passed both bars, leaving eight survivors. Four are the mutations answered above
+under new numbers: 15 (mutant 16 above), 93, 104 (102 above) and 107 (105 above). Their arguments
+were written for the RTL of commit 7f35135; commit aa1770c changed none of the flip-flops or
+conditions that they follow, but the hand runs above were not repeated on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 22 28
+
+   * - no.
+     - mutant
+     - answer
+     - bench on the mutated RTL
+   * - 2
+     - ``weight_store.sv:227``, ``host_3`` stuck at 1 in the ``wt_rdata`` update
+     - ``reset_read``, second sweep (commit bd48537)
+     - ``reset_read`` fails
+   * - 94
+     - ``weight_store.sv:228``, the ``wt_rdata`` update condition inverted
+     - ``reset_read``, second sweep (commit bd48537)
+     - ``reset_read`` fails
+   * - 31, 97
+     - ``tile_scheduler.sv:207``, the match of state ``FETCH_WALK`` inverted in the logic of
+       ``dma_height`` (both draws)
+     - argument
+     - 12 of 12 runs pass
+
+Mutants 2 and 94 are the two that the argument above answered for the RTL of commit 7f35135. Since
+commit aa1770c the read data register is not reset, so that a read whose acknowledge is in flight
+when ``rst_n`` asserts still returns its word. Both mutants keep loading the register after the
+read, from the macro and half selects, and ``rst_n`` clears those selects to macro 0, low half. A
+read of any other macro or half that ``rst_n`` cuts after its acknowledge has risen then returns the
+low half of u_wt0's last read word with OKAY. ``reset_read`` read only the low half of u_wt0, where
+the cleared selects pick the same word. Its second sweep reads the high half of word 69 of u_wt2,
+and on copies of the RTL with each mutation applied by hand, it failed at the first reset time of
+the sweep at which the read ended with OKAY::
+
+    read of 622c with rst_n 100.0 ns after its address phase answered OKAY with c02d5058,
+        expected 6b3ce294 or ERROR
+
+The unmutated RTL passes both sweeps, with 60 reads ending with ERROR and 61 with the word in each.
+
+Mutants 31 and 97 change only when ``dma_height`` loads. The scheduler's state machine loads it in
+state ``FETCH_WALK`` when the walk has a tile to send (quads left, the tile not skipped), together
+with the move to ``FETCH_WAIT``. The mutant loads it, under the same two conditions, in every state
+except ``FETCH_WALK``. The walk position, and so the loaded value, changes only at the launch in ``FETCH_IDLE``
+and in ``FETCH_WALK`` and ``FETCH_LAND``, so the mutant loads the same value one cycle later, in the first cycle of
+``FETCH_WAIT``. That is the edge at which ``dma_valid`` can rise at the earliest, so ``dma_height`` is
+the same whenever ``dma_valid`` is high. The ingress writer takes the height from ``dma_height`` on
+``window_start``, which follows the descriptor handshake, when the value is again the same. What
+differs is ``dma_height`` in the cycle before the next ``FETCH_WAIT`` and while the walk is done or
+idle, all with ``dma_valid`` low, where the interface specification gives the descriptor fields no
+meaning. A copy of the RTL with the mutation applied by hand (the load moved out of ``FETCH_WALK``
+into every other state) passed all twelve runs of the sign-off bench.
 
 Bench time
 ----------

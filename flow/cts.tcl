@@ -371,6 +371,38 @@ puts "tree buffers moved to their loads' side: [llength $side_moves], tree loads
   connections across a macro: [llength $crossing_moves], left: [llength $crossings_left], buffered on\
   their side: [llength $side_buffers], buffers removed: [llength $removed_buffers]"
 
+# A tree buffer whose loads reach far drives a long wire with a small cell: in route-18's global
+# route a sg13g2_buf_8 leaf drove registers up to 480 um away, at up to 137 ps of clock slew at
+# typical by estimate. A tree buffer whose farthest load, dummy loads aside, lies more than
+# 200 um from it becomes a sg13g2_buf_16, whose output resistance is half.
+set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
+set reach_limit [ord::microns_to_dbu 200]
+set upsized {}
+foreach net [$block getNets] {
+  set driver [tree_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set farthest 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [string match clkload* [[$load getInst] getName]]} {
+      continue
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+  }
+  if {$farthest > $reach_limit} {
+    $inst swapMaster $strong_master
+    lappend upsized [format "%s, farthest load %.1f um" [$inst getName] [ord::dbu_to_microns $farthest]]
+  }
+}
+puts "tree buffers made sg13g2_buf_16 for loads over 200 um away: [llength $upsized]"
+
 # Each trunk, the net from a clock port to the first buffers of its tree, is routed at twice
 # the minimum width and spacing on every layer.
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -530,6 +562,10 @@ foreach buffer $side_buffers {
 }
 puts $report "tree buffers removed with no load left: [llength $removed_buffers]\
   [join $removed_buffers]"
+puts $report "tree buffers made sg13g2_buf_16 for loads over 200 um away: [llength $upsized]"
+foreach buffer $upsized {
+  puts $report "  $buffer"
+}
 close $report
 
 estimate_parasitics -placement

@@ -384,6 +384,9 @@ the sweep at which the read ended with OKAY::
         expected 6b3ce294 or ERROR
 
 The unmutated RTL passes both sweeps, with 60 reads ending with ERROR and 61 with the word in each.
+The mutants check in CI at commit 2ec0149 drew the same mutants and caught both in the run that
+holds ``reset_read``, which raised the catch from 27 to 28 of 30 over all modules and from 15 to 16
+of 20 in control logic (``make mutants``, 4 jobs).
 
 Mutants 31 and 97 change only when ``dma_height`` loads. The scheduler's state machine loads it in
 state ``FETCH_WALK`` when the walk has a tile to send (quads left, the tile not skipped), together

@@ -144,7 +144,8 @@ A_BIST_EN; the 12 runs on the final netlist passed. The probable cause, not yet 
 waveform, is the mend of commit aa1770c: the weight store's enables are now cleared by a reset
 that asserts two clk edges after ``rst_n`` falls, so at power-up they start from the flops'
 random values, while the BIST enable's delay flops, which ``rst_n`` does not clear by design, are
-also random for two edges. The RTL has no fix for this yet.
+also random for two edges. A trace after this run confirmed it and found the fault in the macro
+models' window, not in the RTL (the bench's record, section Power-on window of the macro models).
 
 The four slow clock pins are the ``ahb_hrdata`` registers of hclk that the global-route estimate
 put at 152 to 153 ps, 44 ps under the sign-off's figure. Their leaf buffer stayed 820 um away

@@ -654,10 +654,10 @@ out after exactly the chain's length.
 Not checked
 ===========
 
-* Route-16's sign-off (commit 1d190e7) left one item open: 2 of 8,351 clock pins see more than
-  150 ps of slew at typical, the worst 272.51 ps at ``u_wt0.rdata[42]``. Port skew, slack,
-  capacitance and slew pass there, and the clock trunks are drawn at their rule. The figures of this
-  note other than those of that run are route-9's, as its first section says.
+* The latest layout, route-19 (commit 2ec0149), passes every check of its sign-off but the rows
+  that signoff/pending still held for the misses of the run before it, clock-pin slew included
+  (the README gives the verdicts). The figures of this note are route-9's, as its first section
+  says, and were not renewed from route-19.
 * Power is computed at the typical corner only, with the SRAMs' typical power tables and activity
   from a simulation without cell delays, so glitch power and leakage at 125 C are left out. The
   drop is static. No dynamic drop was computed.

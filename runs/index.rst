@@ -821,6 +821,56 @@ judged on route-3's layout are in the power grid record.
      - 0 / not ended
      - 57.8%
      -
+   * - route-18
+     - e166c01
+     - global route stage
+     - -0.154
+     - -0.268
+     - +0.050 fast
+     - 0
+     - not reached
+     - 57.7%
+     -
+   * - route-18
+     - e166c01
+     - detailed route (stopped in the first ECO round)
+     - -0.169
+     - -0.191
+     - -0.029 fast
+     - 0
+     - 0
+     - 57.7%
+     -
+   * - route-19
+     - 2ec0149
+     - global route stage
+     - -0.116
+     - -0.117
+     - +0.051 fast
+     - 0
+     - not reached
+     - 57.8%
+     -
+   * - route-19
+     - 2ec0149
+     - detailed route
+     - -0.101
+     - -0.246
+     - +0.008 fast
+     - 0
+     - 0
+     - 57.8%
+     -
+   * - route-19
+     - 2ec0149
+     - final, sign-off (setup at slow, hold at fast)
+     - +0.093
+     - 0
+     - +0.025 fast
+     - 0
+     - 0 / not ended
+     - 57.8%
+     -
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -834,8 +884,9 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-17 is the latest run with a final database and a sign-off verdict; its final row gives the
-sign-off's figures, and the rows before it the flow's, as for route-16. Route-15 was stopped after its detailed
+Route-19 is the latest run with a final database and a sign-off verdict; its final row gives the
+sign-off's figures, and the rows before it the flow's, as for route-16 and route-17. Route-18 was
+stopped in its first ECO round, and its short record is a section of route-19's. Route-15 was stopped after its detailed
 route, and its short record is a section of route-16's. Route-10, route-11, route-12 and route-12b
 were stopped in their first ECO rounds and have no final database, and route-14 stopped after
 its detailed route; its short record is a section of route-13's.

@@ -5,7 +5,7 @@ features C5, C4 and C3 from the frame-store DMA, computes the 32-channel pyramid
 and P3 depth-first, tile by tile, and streams them to the detection head. It is one flat block in
 IHP SG13G2 with twelve SRAM macros, clocked at 117.5 MHz, with 14 MAC lanes.
 
-![final layout, run route-17](runs/route-17.png)
+![final layout, run route-19](runs/route-19.png)
 
 The specification is doc/spec.rst, the ports and registers are doc/interface.rst, chip
 integration's reference (pins, taps, power, clocks, resets, test access, views) is
@@ -14,77 +14,90 @@ holds the table of the runs and a record of each run that decided something.
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The RTL changed at commit aa1770c
-to mend five defects at one-sided resets, a stopped TCK and an empty frame (review findings R33 to
-R37), so the block was laid out again. Run route-17 (synthesis to placement from a clean checkout
-of aa1770c at 7 threads, the clock tree and global route at commit 5664a1b at 4 threads, the
-detailed route, ECO and final stages at 7 threads; earlier stages have the same inputs at both
-commits) reached sign-off at commit 5664a1b. Parasitics, routing, LVS and gate simulation fail and clocks
-stays open (below); slack, electrical, port skew, crossings, equivalence, IR drop, power, bench,
-coverage, mutants and the RTL checks pass. Its DRC check had not ended when these records were
-written, so the run has no verdict line here. Of the own checks, reset_x, scan_shift, bist_cycles
-and clock_trunk_width pass on its final database; em_derated and peak_power, which read the
-sign-off's power reports, were not run on it.
+The block is not released: release 1.0 has not been made. The RTL changed at commit aa1770c to
+mend five defects at one-sided resets, a stopped TCK and an empty frame (review findings R33 to
+R37), and the block was laid out again as run route-19: route-18's synthesis to detailed
+placement from a clean checkout of commit e166c01 at 8 threads, then the clock tree and global
+route at commit 2ec0149 at 4 threads and the detailed route, ECO and final stages at 7 threads
+(every stage before the clock tree has the same inputs at both commits). Route-19's layout ends at
++0.093 ns setup at slow and +0.025 ns hold at fast, with no routing marker.
 
-Two faults of the flow showed in route-17 and are mended at commit 8d1d4fa, which no run has
-taken to sign-off yet. The third ECO round made one pin swap and routed nothing, so two nets
-(net8570, _24120_) reached the final database with no wire, and the parasitics check failed on
-them. And one hclk leaf buffer stayed 820 um from its four registers, which see up to 196.93 ps
-of clock slew against 150 ps, because the tree builder's dummy load beside it counted as a near
-load. Every miss is in signoff/pending with its figure.
+Route-19's sign-off at commit 2ec0149 (`make signoff`, 8 jobs) had not ended its DRC check when
+these records were written, so it has no verdict line here, and the checks that follow DRC
+(levels, goals, faults, record) had not reported. Among the checks that had ended, the only failing
+items were the five rows that signoff/pending still held for route-17's misses (clocks,
+parasitics, routing, LVS, gate simulation): each of those checks passed every other item, and
+the tool fails a row under which nothing fails. Commit 41a1621 empties signoff/pending, and a
+second sign-off of the same final database at that commit (6 jobs, beside the first) passed
+clocks, routing, LVS, gate simulation and every other check that had ended, DRC not among them.
+Of the own checks, reset_x, scan_shift, bist_cycles and clock_trunk_width pass on
+route-19's final database; em_derated and peak_power read the sign-off's power reports, which are
+written only when the sign-off ends, and were not judged, so signoff/pending holds their two rows.
+
+What route-19 mended against route-17:
+- Gate simulation: the failure of every synthesized-netlist run at the second seed was the SRAM
+  models' rule check armed inside the power-on reset, whose first two clk edges leave the weight
+  store's enables and the BIST enable at their power-up values. The models now check the rule from
+  a port's fourth rising edge on (commit bd48537, review finding R38); `make macro-models` shows
+  the rule still reports an access beside an enable change after that window. The RTL is unchanged.
+- The ECO counts pin swaps as touched and stops on a net with no wire (commit 8d1d4fa): no open
+  net, and parasitics, routing and LVS pass.
+- Clock-pin slew: dummy loads follow their leaf buffer (commit 8d1d4fa), and a tree buffer whose
+  farthest load lies over 200 um away is an sg13g2_buf_16 (commit 2ec0149); clocks passes.
+- Mutants 2 and 94, which survived route-17's draw, are caught by a second reset_read sweep
+  (review finding R39).
 
 Closed:
 - Specification, interface, review, reference model and RTL (frozen at commit 3dc9b1c; changed
   since for two reasoned fixes and for the five mends of commit aa1770c).
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
-  seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-17
-  sign-off).
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 5664a1b, 32
-  minutes at 4 jobs and 4 threads beside a layout run; later commits change the ECO and clock tree
-  stages, which CI does not run, and records).
-- Routability: no edge over capacity after the first global route, antennas repaired before the
-  detailed route, and every detailed route of route-17, ECO rounds included, ends with no marker.
-- Setup and hold at every mode and corner (route-17's sign-off: slack passes, 60 of 60 items).
-- Electrical: slew, capacitance and fanout within the Liberty limits at every corner (route-17).
+  seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-19
+  sign-off; 28 of 30 mutants and 16 of 20 in control logic caught).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 2ec0149,
+  about 27 minutes at 4 jobs and 4 threads beside a layout run; later commits change records and
+  signoff/pending only).
+- Routability: no edge over capacity after the first global route, and every detailed route of
+  route-19, ECO rounds included, ends with no marker.
+- Setup and hold at every mode and corner (route-19's sign-off: slack passes, 60 of 60 items).
+- Electrical, port skew and clock-pin slew (route-19's sign-off: electrical 28 of 28, clocks passes
+  apart from its stale pending row).
 - Clock trunks: drawn at twice the minimum width from each clock port to its first buffer, with no
-  wire of minimum width and no port diode (clock_trunk_width passes on route-17).
+  wire of minimum width and no port diode (clock_trunk_width passes on route-19).
 - Documents: the first access after each reset, weight access timing, the MBIST_CTRL handshake and
   MBIST_STATUS copy, empty frames, refusals, STATUS timing, clock ranges, the crossing constraints
   and the throughput figures' quad are stated as the repaired design behaves.
 - Views for chip integration: `make handoff` builds them from a final database and checks the
-  abstract, the keep-out and each timing model against the flat block (last done on route-16's
-  database, not yet on route-17's).
+  abstract, the keep-out and each timing model against the flat block (passes on route-19's final
+  database, 3 threads).
 - Power and drop report of both power runs (`make power-report`, route-9) and the clock arrival
   report of any stage database (`make clock-report`).
 
 Open:
-- Route-17's final database has two unrouted nets, on which parasitics, routing and LVS fail; the
-  ECO is mended at commit 8d1d4fa and must be run again from its first round.
-- Gate simulation of route-17's synthesized netlist fails in every run at its second seed, at
-  22.6 ns in the power-up reset, on the macro model's rule against an access beside a change of
-  A_BIST_EN. The probable cause is the reset of the weight store's enables that commit aa1770c
-  made assert on clk edges, which leaves them random for two edges at power-up; the RTL has no fix
-  yet. The runs on the final netlist pass.
-- Clock-pin slew: 4 of 8,377 clock pins over 150 ps at typical in route-17, the worst 196.93 ps at
-  `u_ahb_slave.ahb_hrdata[14]`; the clock tree is mended at commit 8d1d4fa and not yet laid out.
+- Route-19's DRC verdict and the whole-run verdicts of both sign-offs, and em_derated and
+  peak_power on route-19 (signoff/pending).
+- Release 1.0 (`signoff run signoff/fpn.toml --release` from a clean checkout) is not made.
+- The integration note's figures are mostly route-9's, as its first section says; they are not
+  renewed from route-19.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.
-- The bench's run time (60 s of runs in the sign-off bench at commit aa1770c, against 40 s); a
-  testbench change measured at 9% fewer instructions would not reach the bound and is not applied
-  (the bench's record).
+- The bench's run time (91 s of runs in route-19's sign-off bench, 66 s at commit bd48537 beside a
+  layout run, against 40 s); a testbench change measured at 9% fewer instructions would not reach the bound
+  and is not applied (the bench's record).
+- Mutants 15, 31, 93, 97, 104 and 107 survive and are answered by arguments, not by tests (the
+  bench's record); those of 15, 93, 104 and 107 were written for the RTL of commit 7f35135.
 
 ## Targets
 
-The figures are those of run route-17's final database and sign-off (commit 5664a1b), whose two
-unrouted nets are listed under Open, where a row names route-17, and otherwise those of run
-route-16 (commit 1d190e7) or of the run that the row names.
+The figures are those of run route-19's final database and sign-off (commit 2ec0149) where a row
+names route-19, and otherwise those of run route-16 (commit 1d190e7) or of the run that the row
+names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.51 ns, setup at slow with 5% OCV | +0.107 ns at slow in func and bist (`u_operand_stage.byte_hot[23]` to `u_operand_stage.act[78]`); fast +2.939 ns | signoff slack, route-17 |
-| hold | at slow and fast | +0.143 ns at slow, +0.023 ns at fast | signoff slack, route-17 |
+| core clock | 8.51 ns, setup at slow with 5% OCV | +0.093 ns at slow in func and bist (`u_operand_stage.byte_hot[37]` to `u_operand_stage.act[23]`); fast +2.876 ns | signoff slack, route-19 |
+| hold | at slow and fast | +0.048 ns at slow, +0.025 ns at fast | signoff slack, route-19 |
 | port skew | 0.5 ns of the mean (with macros) | 0.448 ns at slow, 0 of 283 over (`u_output_buffer.fifo_count[0]`) | signoff clocks, route-16 |
-| clock-pin slew | 150 ps at typical | 196.93 ps on 4 of 8,377 pins (`u_ahb_slave.ahb_hrdata[14]`) | signoff clocks, route-17 |
+| clock-pin slew | 150 ps at typical | within on all 8,377 pins (clocks passes, 33 of 33 items) | signoff clocks, route-19 |
 | capacitance and slew | Liberty limits | within at every corner (worst 57.41 fF of 64 fF; SRAM input slew 0.516 ns of 0.595 ns) | signoff electrical, route-16 |
 | timing at placement | -0.43 ns (5% of the period) | -0.21 ns in func and bist (place-6); +0.01 ns on main's floorplan with the flow's constraints (route-5a, commit cfcab30) | flow, stage 3_2_place |
 | cells | 62,000, twice the planned 31,000 | 45,616 buffers and ties aside | signoff size, route-16 |
@@ -96,13 +109,13 @@ route-16 (commit 1d190e7) or of the run that the row names.
 | lane region density | at most 65% | 49.1% | placement, run place-5 |
 | static IR drop | 1.6% at peak power | 0.669% VDD, 0.664% VSS in BIST (peak, 138.2 mW); 0.525% VDD, 0.541% VSS in the workload (65.8 mW) | signoff ir, route-16 |
 | supply current | 50% of DCCURRENTDENSITY at 1.25x | 88.3% in BIST (Metal5, VDD at (848.1, 18.9 um); Metal1 76.9%), 77.4% in the workload (Metal1) | em_derated, route-16 |
-| clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-17 |
-| BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-17 |
-| scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-17 |
-| coverage | 90% of lines and branches | passes (4 of 4 items) | signoff coverage, route-17 |
-| mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items) | signoff mutants, route-17 |
-| DRC, LVS, antenna | none | route-17: LVS fails on the two open nets, no net over the antenna ratio, DRC not ended at landing; route-16: no marker, LVS clean | signoff drc, lvs, antenna |
-| bench run time | 40 s | 86 s, the sum of the runs' wall times beside the other sign-off jobs and a power run (60 s at commit aa1770c beside one layout run) | signoff bench, route-17 |
+| clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-19 |
+| BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-19 |
+| scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-19 |
+| coverage | 90% of lines and branches | passes (4 of 4 items) | signoff coverage, route-19 |
+| mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 28 of 30 caught, 16 of 20 in control | signoff mutants, route-19 |
+| DRC, LVS, antenna | none | route-19: LVS clean, no net over the antenna ratio, DRC not ended at landing (the decks that ended have no marker); route-16: no marker | signoff drc, lvs, antenna |
+| bench run time | 40 s | 91 s, the sum of the runs' wall times beside the other sign-off jobs, the own checks and a second sign-off (66 s at commit bd48537 beside one layout run) | signoff bench, route-19 |
 
 ## Building and testing
 

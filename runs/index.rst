@@ -868,7 +868,7 @@ judged on route-3's layout are in the power grid record.
      - 0
      - +0.025 fast
      - 0
-     - 0 / not ended
+     - 0 / 0
      - 57.8%
      -
 

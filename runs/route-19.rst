@@ -82,30 +82,36 @@ Sign-off
 --------
 
 The sign-off of route-19's final database at commit 2ec0149 (``make signoff``, 8 jobs, from the
-checkout that built it) had not ended its DRC check when this record was written, after 74
-minutes on its last deck; the decks that had ended reported no marker, and levels, goals, faults
-and record, which follow DRC, had not reported. It passed slack (60 of 60), electrical (28 of 28), corners, constrained,
+checkout that built it) ended ``SIGNOFF FAIL`` with 23 checks passed. DRC passed with no marker
+after 6,227 s, its longest deck running alone for most of that time (density is not checked). It
+passed slack (60 of 60), electrical (28 of 28), corners, constrained,
 exceptions, sdc, size, structure, placement, crossings, grid, antenna, equivalence, bench (17 of
 17), coverage, mutants (28 of 30 and 16 of 20 caught), power, IR drop, macros and the RTL checks.
 Clocks, parasitics, routing, LVS and gate simulation passed every item but one, the row that
-signoff/pending still held for route-17's miss in each::
+signoff/pending still held for route-17's miss in each, and the record failed on two figures::
 
     FAIL  clocks       33 of 34 items passed
           fail pending/*: nothing fails under the pending row fpn:clocks: remove the row
     FAIL  gatesim      24 of 25 items passed
           fail pending/*: nothing fails under the pending row fpn:gatesim: remove the row
+    FAIL  record       22 of 24 items passed
+          fail excepted_endpoints: 15994, recorded as 16184 (within 0.02)
+          fail setup_slack_ns: 0.092522, recorded as -0.13025 (within 0.17)
 
 Setup is +0.093 ns at slow in func and bist (``u_operand_stage.byte_hot[37]`` to
 ``u_operand_stage.act[23]``), hold +0.048 ns at slow and +0.025 ns at fast; the worst path of each
-mode and corner is in route-19-paths.txt. Every clock pin is within 150 ps of slew at typical, so
+mode and corner is in route-19-paths.txt. Every clock pin is within 150 ps of slew at typical (the
+worst 94.23 ps), and port skew is 0.342 ns against 0.5 ns, so
 the buffer sizing of commit 2ec0149 and the dummy-load move of commit 8d1d4fa closed the clock-pin
 slew that route-16 and route-17 left open. The gate simulation passed all 24 runs, the 12 on the
 synthesized netlist at the second seed included.
 
 Commit 41a1621 empties signoff/pending. A second sign-off of the same final database at that
 commit (6 jobs, run beside the first from a checkout whose build links to route-19's stage
-databases) passed clocks (33 of 33), routing, LVS (11 of 11) and the other checks that had ended
-when this record was written.
+databases) passed clocks (33 of 33), routing, LVS (11 of 11), gate simulation (24 of 24) and the other checks
+that had ended when this record was written; its DRC had not ended. Power is 138.48 mW in the BIST
+run and the static drop 0.686% (8.24 mV), both within 2% of the record; the floorplan check passes
+at 59.2% utilization.
 
 The own checks reset_x, scan_shift (8 clk chains of 994 and 995 flops, 137 flops on hclk),
 bist_cycles (20,541 cycles from Update-DR, every macro passing) and clock_trunk_width pass on the

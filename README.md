@@ -22,17 +22,20 @@ route at commit 2ec0149 at 4 threads and the detailed route, ECO and final stage
 (every stage before the clock tree has the same inputs at both commits). Route-19's layout ends at
 +0.093 ns setup at slow and +0.025 ns hold at fast, with no routing marker.
 
-Route-19's sign-off at commit 2ec0149 (`make signoff`, 8 jobs) had not ended its DRC check when
-these records were written, so it has no verdict line here, and the checks that follow DRC
-(levels, goals, faults, record) had not reported. Among the checks that had ended, the only failing
-items were the five rows that signoff/pending still held for route-17's misses (clocks,
-parasitics, routing, LVS, gate simulation): each of those checks passed every other item, and
-the tool fails a row under which nothing fails. Commit 41a1621 empties signoff/pending, and a
-second sign-off of the same final database at that commit (6 jobs, beside the first) passed
-clocks, routing, LVS, gate simulation and every other check that had ended, DRC not among them.
-Of the own checks, reset_x, scan_shift, bist_cycles and clock_trunk_width pass on
-route-19's final database; em_derated and peak_power read the sign-off's power reports, which are
-written only when the sign-off ends, and were not judged, so signoff/pending holds their two rows.
+Route-19's sign-off at commit 2ec0149 (`make signoff`, 8 jobs) ended SIGNOFF FAIL with 23 checks
+passed, DRC among them (no marker). Its failing items were the five rows that signoff/pending still
+held for route-17's misses (clocks, parasitics, routing, LVS, gate simulation), each under a check
+whose every other item passed, since the tool fails a row under which nothing fails, and the record:
+excepted endpoints 15,994 against the recorded 16,184, and setup slack +0.093 ns against the
+recorded -0.130 ns. Commit 41a1621 empties signoff/pending. A second sign-off of the same final
+database at that commit (6 jobs, beside the first) passed clocks, routing, LVS, gate simulation and
+every other check that had ended when these records were written; its DRC had not ended, and its
+record compares with the same recorded figures. A run that renews the record's figures of
+exceptions and slack from route-19 (`--record`) had not ended at landing, so runs/signoff.csv
+still holds the old figures. Of the own checks, reset_x, scan_shift, bist_cycles and clock_trunk_width pass on route-19's
+final database, and the floorplan check passes (59.2% utilization); em_derated and peak_power,
+which read the sign-off's power reports, were still running at landing, so signoff/pending holds
+their two rows.
 
 What route-19 mended against route-17:
 - Gate simulation: the failure of every synthesized-netlist run at the second seed was the SRAM
@@ -73,8 +76,8 @@ Closed:
   report of any stage database (`make clock-report`).
 
 Open:
-- Route-19's DRC verdict and the whole-run verdicts of both sign-offs, and em_derated and
-  peak_power on route-19 (signoff/pending).
+- No whole sign-off run has ended SIGNOFF PASS: route-19's first run failed on the stale pending
+  rows and the record, and the second had not ended at landing.
 - Release 1.0 (`signoff run signoff/fpn.toml --release` from a clean checkout) is not made.
 - The integration note's figures are mostly route-9's, as its first section says; they are not
   renewed from route-19.
@@ -96,8 +99,8 @@ names.
 |---|---|---|---|
 | core clock | 8.51 ns, setup at slow with 5% OCV | +0.093 ns at slow in func and bist (`u_operand_stage.byte_hot[37]` to `u_operand_stage.act[23]`); fast +2.876 ns | signoff slack, route-19 |
 | hold | at slow and fast | +0.048 ns at slow, +0.025 ns at fast | signoff slack, route-19 |
-| port skew | 0.5 ns of the mean (with macros) | 0.448 ns at slow, 0 of 283 over (`u_output_buffer.fifo_count[0]`) | signoff clocks, route-16 |
-| clock-pin slew | 150 ps at typical | within on all 8,377 pins (clocks passes, 33 of 33 items) | signoff clocks, route-19 |
+| port skew | 0.5 ns of the mean (with macros) | 0.342 ns | signoff clocks, route-19 |
+| clock-pin slew | 150 ps at typical | 94.23 ps at worst, 0 of 8,377 pins over | signoff clocks, route-19 |
 | capacitance and slew | Liberty limits | within at every corner (worst 57.41 fF of 64 fF; SRAM input slew 0.516 ns of 0.595 ns) | signoff electrical, route-16 |
 | timing at placement | -0.43 ns (5% of the period) | -0.21 ns in func and bist (place-6); +0.01 ns on main's floorplan with the flow's constraints (route-5a, commit cfcab30) | flow, stage 3_2_place |
 | cells | 62,000, twice the planned 31,000 | 45,616 buffers and ties aside | signoff size, route-16 |
@@ -114,7 +117,7 @@ names.
 | scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-19 |
 | coverage | 90% of lines and branches | passes (4 of 4 items) | signoff coverage, route-19 |
 | mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 28 of 30 caught, 16 of 20 in control | signoff mutants, route-19 |
-| DRC, LVS, antenna | none | route-19: LVS clean, no net over the antenna ratio, DRC not ended at landing (the decks that ended have no marker); route-16: no marker | signoff drc, lvs, antenna |
+| DRC, LVS, antenna | none | route-19: no DRC marker (3 of 3 items, density not checked), LVS clean, no net over the antenna ratio | signoff drc, lvs, antenna |
 | bench run time | 40 s | 91 s, the sum of the runs' wall times beside the other sign-off jobs, the own checks and a second sign-off (66 s at commit bd48537 beside one layout run) | signoff bench, route-19 |
 
 ## Building and testing

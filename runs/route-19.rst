@@ -109,8 +109,8 @@ synthesized netlist at the second seed included.
 Commit 41a1621 empties signoff/pending. A second sign-off of the same final database at that
 commit (6 jobs, run beside the first from a checkout whose build links to route-19's stage
 databases) passed clocks (33 of 33), routing, LVS (11 of 11), gate simulation (24 of 24) and the other checks
-that had ended when this record was written; its DRC had not ended. Power is 138.48 mW in the BIST
-run and the static drop 0.686% (8.24 mV), both within 2% of the record; the floorplan check passes
+that had ended when this record was written; its DRC had not ended. In the first run, power is 138.48 mW in
+the BIST run (the record holds 138.20 mW) and the static drop 0.686% (8.24 mV); the floorplan check passes
 at 59.2% utilization.
 
 The own checks reset_x, scan_shift (8 clk chains of 994 and 995 flops, 137 flops on hclk),

@@ -117,3 +117,10 @@ The own checks reset_x, scan_shift (8 clk chains of 994 and 995 flops, 137 flops
 bist_cycles (20,541 cycles from Update-DR, every macro passing) and clock_trunk_width pass on the
 final database, and the hand-off views were built from it and checked (``make handoff``, 3
 threads; the timing models are within 42 ps of the flat block's port timing at nominal).
+
+After the first run, em_derated (worst Metal5 at 88.5% of the derated limit on VDD at (848.12,
+18.90 um) in the BIST run, Metal1 at 83.3%) and peak_power passed on its power reports, so
+signoff/pending is empty. The record's figures of exceptions and slack were renewed from this
+database (``signoff run signoff/fpn.toml --only exceptions,slack --record``: slack 60 of 60 and
+exceptions 3 of 3 passed again), giving 15,994 excepted endpoints, +0.093 ns setup and +0.025 ns
+hold.

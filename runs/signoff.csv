@@ -10,14 +10,14 @@ fpn,bench_pw_to_ns,6.36165e+06
 fpn,cell_area_um2,1.11994e+06
 fpn,core_area_um2,5.06417e+06
 fpn,die_area_um2,5.06417e+06
-fpn,excepted_endpoints,16184
+fpn,excepted_endpoints,15994
 fpn,exceptions,15
 fpn,frames_per_second,22.3536
-fpn,hold_slack_ns,0.02273
+fpn,hold_slack_ns,0.025063
 fpn,max_delays_ns,168.51
 fpn,period_ns,8.51
 fpn,power_mw,138.199
-fpn,setup_slack_ns,-0.130254
+fpn,setup_slack_ns,0.092522
 fpn,synth_cells,55076
 fpn,timed_endpoints,79710
 fpn,wire_length_um,6.10459e+06

@@ -30,12 +30,13 @@ excepted endpoints 15,994 against the recorded 16,184, and setup slack +0.093 ns
 recorded -0.130 ns. Commit 41a1621 empties signoff/pending. A second sign-off of the same final
 database at that commit (6 jobs, beside the first) passed clocks, routing, LVS, gate simulation and
 every other check that had ended when these records were written; its DRC had not ended, and its
-record compares with the same recorded figures. A run that renews the record's figures of
-exceptions and slack from route-19 (`--record`) had not ended at landing, so runs/signoff.csv
-still holds the old figures. Of the own checks, reset_x, scan_shift, bist_cycles and clock_trunk_width pass on route-19's
-final database, and the floorplan check passes (59.2% utilization); em_derated and peak_power,
-which read the sign-off's power reports, were still running at landing, so signoff/pending holds
-their two rows.
+record compares with the same recorded figures. The record's figures of exceptions and slack
+are renewed from route-19's final database (`signoff run signoff/fpn.toml --only
+exceptions,slack --record`, commit 2ec0149: excepted endpoints 15,994, setup slack +0.093 ns, hold
+slack +0.025 ns), so a next whole run is judged against them. Of the own checks, reset_x, scan_shift, bist_cycles and clock_trunk_width pass on route-19's
+final database, and the floorplan check passes (59.2% utilization); em_derated (worst Metal5 at 88.5% of
+the derated limit in BIST) and peak_power pass on the first run's power reports, so
+signoff/pending is empty.
 
 What route-19 mended against route-17:
 - Gate simulation: the failure of every synthesized-netlist run at the second seed was the SRAM
@@ -77,7 +78,8 @@ Closed:
 
 Open:
 - No whole sign-off run has ended SIGNOFF PASS: route-19's first run failed on the stale pending
-  rows and the record, and the second had not ended at landing.
+  rows and the record, both mended since, and the second, with pending empty but the old record,
+  had not ended at landing. A whole run at the current commit is needed, then the release run.
 - Release 1.0 (`signoff run signoff/fpn.toml --release` from a clean checkout) is not made.
 - The integration note's figures are mostly route-9's, as its first section says; they are not
   renewed from route-19.
@@ -111,7 +113,7 @@ names.
 | utilization once placed | 50% to 60% (the project's own band) | 59.1% of the core less the keep-out on the final database | floorplan, route-16 |
 | lane region density | at most 65% | 49.1% | placement, run place-5 |
 | static IR drop | 1.6% at peak power | 0.669% VDD, 0.664% VSS in BIST (peak, 138.2 mW); 0.525% VDD, 0.541% VSS in the workload (65.8 mW) | signoff ir, route-16 |
-| supply current | 50% of DCCURRENTDENSITY at 1.25x | 88.3% in BIST (Metal5, VDD at (848.1, 18.9 um); Metal1 76.9%), 77.4% in the workload (Metal1) | em_derated, route-16 |
+| supply current | 50% of DCCURRENTDENSITY at 1.25x | 88.5% in BIST (Metal5, VDD at (848.1, 18.9 um); Metal1 83.3%) | em_derated, route-19 |
 | clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-19 |
 | BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-19 |
 | scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-19 |

@@ -48,6 +48,8 @@ if {$::env(TIES_PINS) eq "rail"} {
       $copy staSetCell [$master staCell]
       dict set copies $name $copy
     }
+    # the clock tree's buffers are dont_touch; this swap is for the solve only and is never written
+    $inst setDoNotTouch 0
     $inst swapMaster [dict get $copies $name]
   }
   puts "masters with rail pins: [dict size $copies]"

@@ -73,16 +73,17 @@ Closed:
 - Views for chip integration: `make handoff` builds them from a final database and checks the
   abstract, the keep-out and each timing model against the flat block (passes on route-19's final
   database, 3 threads).
-- Power and drop report of both power runs (`make power-report`, route-9) and the clock arrival
-  report of any stage database (`make clock-report`).
+- Power and drop report of both power runs (`make power-report`, route-19's final database and
+  sign-off outputs: the Metal1 rails solved without the pin ties read 35.3% of the derated limit in
+  BIST against the sign-off solve's 83.3%) and the clock arrival report of any stage database
+  (`make clock-report`).
+- The integration note gives route-19's figures.
 
 Open:
 - No whole sign-off run has ended SIGNOFF PASS: route-19's first run failed on the stale pending
   rows and the record, both mended since, and the second, with pending empty but the old record,
   had not ended at landing. A whole run at the current commit is needed, then the release run.
 - Release 1.0 (`signoff run signoff/fpn.toml --release` from a clean checkout) is not made.
-- The integration note's figures are mostly route-9's, as its first section says; they are not
-  renewed from route-19.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.
 - The bench's run time (91 s of runs in route-19's sign-off bench, 66 s at commit bd48537 beside a

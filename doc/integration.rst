@@ -9,8 +9,8 @@ interface specification, section Integration rules. This note gives what the top
 place, power, clock, reset and test the block.
 
 The figures come from run route-19, the final database of commit 2ec0149 with its sign-off outputs
-and its own checks, unless another run is named. The block is not signed off, and the README gives
-the verdict of route-19's sign-off. Section Not checked lists what is open.
+and its own checks, unless another run is named. A whole sign-off of that database ended SIGNOFF
+PASS, and the README gives the block's release state. Section Not checked lists what is open.
 
 Views
 =====
@@ -659,9 +659,6 @@ out after exactly the chain's length.
 Not checked
 ===========
 
-* Route-19's sign-off at commit 2ec0149 ended SIGNOFF FAIL only on the rows that signoff/pending
-  still held for the misses of the run before it and on two figures of the record, so the block is
-  not signed off (the README gives the verdicts).
 * Power is computed at the typical corner only, with the SRAMs' typical power tables and activity
   from a simulation without cell delays, so glitch power and leakage at 125 C are left out. The
   drop is static. No dynamic drop was computed.

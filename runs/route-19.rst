@@ -109,7 +109,7 @@ synthesized netlist at the second seed included.
 Commit 41a1621 empties signoff/pending. A second sign-off of the same final database at that
 commit (6 jobs, run beside the first from a checkout whose build links to route-19's stage
 databases) passed clocks (33 of 33), routing, LVS (11 of 11), gate simulation (24 of 24) and the other checks
-that had ended when this record was written; its DRC had not ended. In the first run, power is 138.48 mW in
+that had ended when its session ended; its DRC had not ended and gave no verdict. In the first run, power is 138.48 mW in
 the BIST run (the record holds 138.20 mW) and the static drop 0.686% (8.24 mV); the floorplan check passes
 at 59.2% utilization.
 
@@ -124,3 +124,21 @@ signoff/pending is empty. The record's figures of exceptions and slack were rene
 database (``signoff run signoff/fpn.toml --only exceptions,slack --record``: slack 60 of 60 and
 exceptions 3 of 3 passed again), giving 15,994 excepted endpoints, +0.093 ns setup and +0.025 ns
 hold.
+
+Whole sign-off
+--------------
+
+A whole sign-off of the same final database at commit 4c34f9f (``signoff run signoff/fpn.toml``, 7
+jobs, from a checkout whose build links to route-19's stage databases, beside route-20's layout
+run) ended ``SIGNOFF PASS``, with the lock compared::
+
+    PASS  drc          3 of 3 items passed, 5888 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS fpn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the first run's: +0.093 ns setup and +0.025 ns hold, 94.23 ps worst clock-pin
+slew, 0.342 ns port skew, 138.48 mW and 0.686% static drop in BIST, 304 crossings and no DRC
+marker. The electrical check's worst pins are ``u_wt0.u_macro/A_DOUT[0]`` at 56.9 fF of 64 fF and
+``u_ts5.conv.u_macro/A_ADDR[6]`` at 0.513 ns of 0.595 ns slew, both at slow. The bench's runs took
+81 s together.
+

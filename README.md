@@ -22,21 +22,14 @@ route at commit 2ec0149 at 4 threads and the detailed route, ECO and final stage
 (every stage before the clock tree has the same inputs at both commits). Route-19's layout ends at
 +0.093 ns setup at slow and +0.025 ns hold at fast, with no routing marker.
 
-Route-19's sign-off at commit 2ec0149 (`make signoff`, 8 jobs) ended SIGNOFF FAIL with 23 checks
-passed, DRC among them (no marker). Its failing items were the five rows that signoff/pending still
-held for route-17's misses (clocks, parasitics, routing, LVS, gate simulation), each under a check
-whose every other item passed, since the tool fails a row under which nothing fails, and the record:
-excepted endpoints 15,994 against the recorded 16,184, and setup slack +0.093 ns against the
-recorded -0.130 ns. Commit 41a1621 empties signoff/pending. A second sign-off of the same final
-database at that commit (6 jobs, beside the first) passed clocks, routing, LVS, gate simulation and
-every other check that had ended when these records were written; its DRC had not ended, and its
-record compares with the same recorded figures. The record's figures of exceptions and slack
-are renewed from route-19's final database (`signoff run signoff/fpn.toml --only
-exceptions,slack --record`, commit 2ec0149: excepted endpoints 15,994, setup slack +0.093 ns, hold
-slack +0.025 ns), so a next whole run is judged against them. Of the own checks, reset_x, scan_shift, bist_cycles and clock_trunk_width pass on route-19's
-final database, and the floorplan check passes (59.2% utilization); em_derated (worst Metal5 at 88.5% of
-the derated limit in BIST) and peak_power pass on the first run's power reports, so
-signoff/pending is empty.
+A whole sign-off of route-19's final database at commit 4c34f9f (`signoff run
+signoff/fpn.toml`, 7 jobs) ended SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, levels and
+faults had nothing to judge. The project's own checks pass on the same database: reset_x,
+scan_shift, bist_cycles and clock_trunk_width, em_derated (worst Metal5 at 88.5% of the derated
+limit in BIST) and peak_power on its power reports, and the floorplan check (59.2% utilization).
+signoff/pending is empty. Route-19's first sign-off, at commit 2ec0149, had failed only on five
+pending rows left from route-17 and on two record figures, which commits 41a1621 and 4c34f9f
+mended (its run record).
 
 What route-19 mended against route-17:
 - Gate simulation: the failure of every synthesized-netlist run at the second seed was the SRAM
@@ -57,14 +50,12 @@ Closed:
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
   seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-19
   sign-off; 28 of 30 mutants and 16 of 20 in control logic caught).
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 2ec0149,
-  about 27 minutes at 4 jobs and 4 threads beside a layout run; later commits change records and
-  signoff/pending only).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 3c97add, 1,841 s
+  at 4 jobs and 4 threads beside a layout run and a sign-off).
 - Routability: no edge over capacity after the first global route, and every detailed route of
   route-19, ECO rounds included, ends with no marker.
 - Setup and hold at every mode and corner (route-19's sign-off: slack passes, 60 of 60 items).
-- Electrical, port skew and clock-pin slew (route-19's sign-off: electrical 28 of 28, clocks passes
-  apart from its stale pending row).
+- Electrical, port skew and clock-pin slew (route-19's sign-off: electrical 28 of 28, clocks 33 of 33).
 - Clock trunks: drawn at twice the minimum width from each clock port to its first buffer, with no
   wire of minimum width and no port diode (clock_trunk_width passes on route-19).
 - Documents: the first access after each reset, weight access timing, the MBIST_CTRL handshake and
@@ -80,23 +71,21 @@ Closed:
 - The integration note gives route-19's figures.
 
 Open:
-- No whole sign-off run has ended SIGNOFF PASS: route-19's first run failed on the stale pending
-  rows and the record, both mended since, and the second, with pending empty but the old record,
-  had not ended at landing. A whole run at the current commit is needed, then the release run.
+- Route-19's stages were not built by one `make signoff` from a clean checkout, which is what signs
+  the block off; that rebuild has not ended.
 - Release 1.0 (`signoff run signoff/fpn.toml --release` from a clean checkout) is not made.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.
-- The bench's run time (91 s of runs in route-19's sign-off bench, 66 s at commit bd48537 beside a
-  layout run, against 40 s); a testbench change measured at 9% fewer instructions would not reach the bound
+- The bench's run time (81 s of runs in route-19's whole sign-off at commit 4c34f9f, 66 s at commit
+  bd48537 beside a layout run, against 40 s); a testbench change measured at 9% fewer instructions would not reach the bound
   and is not applied (the bench's record).
 - Mutants 15, 31, 93, 97, 104 and 107 survive and are answered by arguments, not by tests (the
   bench's record); those of 15, 93, 104 and 107 were written for the RTL of commit 7f35135.
 
 ## Targets
 
-The figures are those of run route-19's final database and sign-off (commit 2ec0149) where a row
-names route-19, and otherwise those of run route-16 (commit 1d190e7) or of the run that the row
-names.
+The figures are those of run route-19's final database and its whole sign-off (commit 4c34f9f)
+where a row names route-19, and otherwise those of the run that the row names.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -104,16 +93,16 @@ names.
 | hold | at slow and fast | +0.048 ns at slow, +0.025 ns at fast | signoff slack, route-19 |
 | port skew | 0.5 ns of the mean (with macros) | 0.342 ns | signoff clocks, route-19 |
 | clock-pin slew | 150 ps at typical | 94.23 ps at worst, 0 of 8,377 pins over | signoff clocks, route-19 |
-| capacitance and slew | Liberty limits | within at every corner (worst 57.41 fF of 64 fF; SRAM input slew 0.516 ns of 0.595 ns) | signoff electrical, route-16 |
+| capacitance and slew | Liberty limits | within at every corner (worst 56.9 fF of 64 fF at `u_wt0` A_DOUT[0]; SRAM input slew 0.513 ns of 0.595 ns) | signoff electrical, route-19 |
 | timing at placement | -0.43 ns (5% of the period) | -0.21 ns in func and bist (place-6); +0.01 ns on main's floorplan with the flow's constraints (route-5a, commit cfcab30) | flow, stage 3_2_place |
-| cells | 62,000, twice the planned 31,000 | 45,616 buffers and ties aside | signoff size, route-16 |
-| frames per second | at least 20 | 22.35 (p3_pixel_cycles 365.03) | signoff bench, workload, route-16 |
-| halo recompute | at most 25% | 22.37% on quad (1, 0) of the workload's 96 x 64 frame, whose top windows are clipped (the 1280 x 720 frame is 23.0% by the specification's definition) | signoff bench, workload, route-16 |
-| die area | at most 5,070,000 um2 | 5,064,168 um2, the frozen outline of 2,756.64 x 1,837.08 um | floorplan, route-16 |
+| cells | 62,000, twice the planned 31,000 | 45,916 buffers and ties aside | signoff size, route-19 |
+| frames per second | at least 20 | 22.35 (p3_pixel_cycles 365.03) | signoff bench, workload, route-19 |
+| halo recompute | at most 25% | 22.37% on quad (1, 0) of the workload's 96 x 64 frame, whose top windows are clipped (the 1280 x 720 frame is 23.0% by the specification's definition) | signoff bench, workload, route-19 |
+| die area | at most 5,070,000 um2 | 5,064,168 um2, the frozen outline of 2,756.64 x 1,837.08 um | signoff placement, route-19 |
 | starting utilization | 52% | 52.0% | floorplan |
-| utilization once placed | 50% to 60% (the project's own band) | 59.1% of the core less the keep-out on the final database | floorplan, route-16 |
+| utilization once placed | 50% to 60% (the project's own band) | 59.2% of the core less the keep-out on the final database | floorplan check, route-19 |
 | lane region density | at most 65% | 49.1% | placement, run place-5 |
-| static IR drop | 1.6% at peak power | 0.669% VDD, 0.664% VSS in BIST (peak, 138.2 mW); 0.525% VDD, 0.541% VSS in the workload (65.8 mW) | signoff ir, route-16 |
+| static IR drop | 1.6% at peak power | 0.686% VDD, 0.682% VSS in BIST (peak, 138.48 mW); 0.532% VDD, 0.552% VSS in the workload (66.35 mW) | signoff ir, route-19 |
 | supply current | 50% of DCCURRENTDENSITY at 1.25x | 88.5% in BIST (Metal5, VDD at (848.1, 18.9 um); Metal1 83.3%) | em_derated, route-19 |
 | clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-19 |
 | BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-19 |
@@ -121,7 +110,7 @@ names.
 | coverage | 90% of lines and branches | passes (4 of 4 items) | signoff coverage, route-19 |
 | mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 28 of 30 caught, 16 of 20 in control | signoff mutants, route-19 |
 | DRC, LVS, antenna | none | route-19: no DRC marker (3 of 3 items, density not checked), LVS clean, no net over the antenna ratio | signoff drc, lvs, antenna |
-| bench run time | 40 s | 91 s, the sum of the runs' wall times beside the other sign-off jobs, the own checks and a second sign-off (66 s at commit bd48537 beside one layout run) | signoff bench, route-19 |
+| bench run time | 40 s | 81 s, the sum of the runs' wall times beside the other sign-off jobs and a layout run (66 s at commit bd48537 beside one layout run) | signoff bench, route-19 |
 
 ## Building and testing
 

@@ -9,8 +9,8 @@ interface specification, section Integration rules. This note gives what the top
 place, power, clock, reset and test the block.
 
 The figures come from run route-19, the final database of commit 2ec0149 with its sign-off outputs
-and its own checks, unless another run is named. A whole sign-off of that database ended SIGNOFF
-PASS, and the README gives the block's release state. Section Not checked lists what is open.
+and its own checks, unless another run is named. Route-20 rebuilt the same databases from a clean
+checkout, and its release sign-off ended SIGNOFF PASS. Section Not checked lists what is open.
 
 Views
 =====

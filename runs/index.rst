@@ -871,6 +871,16 @@ judged on route-3's layout are in the power grid record.
      - 0 / 0
      - 57.8%
      -
+   * - route-20
+     - 4c34f9f
+     - final, release sign-off (setup at slow, hold at fast)
+     - +0.093
+     - 0
+     - +0.025 fast
+     - 0
+     - 0 / 0
+     - 57.8%
+     -
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -884,7 +894,8 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-19 is the latest run with a final database and a sign-off verdict; its final row gives the
+Route-20 is route-19 rebuilt by make from a clean checkout, with every stage database identical to
+route-19's, and its row gives the release sign-off's figures. Route-19's final row gives its
 sign-off's figures, and the rows before it the flow's, as for route-16 and route-17. Route-18 was
 stopped in its first ECO round, and its short record is a section of route-19's. Route-15 was stopped after its detailed
 route, and its short record is a section of route-16's. Route-10, route-11, route-12 and route-12b

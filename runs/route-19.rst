@@ -142,3 +142,6 @@ marker. The electrical check's worst pins are ``u_wt0.u_macro/A_DOUT[0]`` at 56.
 ``u_ts5.conv.u_macro/A_ADDR[6]`` at 0.513 ns of 0.595 ns slew, both at slow. The bench's runs took
 81 s together.
 
+A release sign-off of the same database at commit 3c97add (``signoff run signoff/fpn.toml
+--release``, 7 jobs) also ended ``SIGNOFF PASS`` with 30 checks passed, in 43 minutes, since its DRC
+leaves out the kit's extra rules for a block of over 10,000 cells (1,823 s).

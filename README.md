@@ -14,22 +14,23 @@ holds the table of the runs and a record of each run that decided something.
 
 ## Status
 
-The block is not released: release 1.0 has not been made. The RTL changed at commit aa1770c to
-mend five defects at one-sided resets, a stopped TCK and an empty frame (review findings R33 to
-R37), and the block was laid out again as run route-19: route-18's synthesis to detailed
-placement from a clean checkout of commit e166c01 at 8 threads, then the clock tree and global
-route at commit 2ec0149 at 4 threads and the detailed route, ECO and final stages at 7 threads
-(every stage before the clock tree has the same inputs at both commits). Route-19's layout ends at
-+0.093 ns setup at slow and +0.025 ns hold at fast, with no routing marker.
+Release 1.0 is signed off. Run route-20 rebuilt the block by make from a clean checkout of
+commit 4c34f9f, and its release sign-off (`signoff run signoff/fpn.toml --release`, 7 jobs, commit
+32a4ae5) ended SIGNOFF PASS: 30 checks passed with the lock compared, and frozen, rebuilt, levels
+and faults had nothing to judge. Every own check passes on route-20: reset_x, scan_shift, bist_cycles,
+clock_trunk_width, em_derated (worst Metal5 at 88.5% of the derated limit in BIST), peak_power and
+the floorplan check (59.2% utilization). signoff/pending is empty. The release run's DRC leaves out
+the kit's extra rules, since the block has more than 10,000 cells (the tool's note). A whole
+sign-off of the same database at commit 4c34f9f ran them and passed with no marker (route-19's
+record).
 
-A whole sign-off of route-19's final database at commit 4c34f9f (`signoff run
-signoff/fpn.toml`, 7 jobs) ended SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, levels and
-faults had nothing to judge. The project's own checks pass on the same database: reset_x,
-scan_shift, bist_cycles and clock_trunk_width, em_derated (worst Metal5 at 88.5% of the derated
-limit in BIST) and peak_power on its power reports, and the floorplan check (59.2% utilization).
-signoff/pending is empty. Route-19's first sign-off, at commit 2ec0149, had failed only on five
-pending rows left from route-17 and on two record figures, which commits 41a1621 and 4c34f9f
-mended (its run record).
+The RTL changed at commit aa1770c to mend five defects at one-sided resets, a stopped TCK and an
+empty frame (review findings R33 to R37), and the block was laid out again as run route-19, in
+stages taken from more than one checkout. Route-20 repeated it with make at the same thread counts
+(8 through detailed placement, 4 for the clock tree and global route, 7 from the detailed route
+on), and every stage database and the final netlist are identical to route-19's. The layout ends
+at +0.093 ns setup at slow and +0.025 ns hold at fast, with no routing marker. `make handoff` on
+route-20 builds the views and passes its checks.
 
 What route-19 mended against route-17:
 - Gate simulation: the failure of every synthesized-netlist run at the second seed was the SRAM
@@ -45,6 +46,8 @@ What route-19 mended against route-17:
   (review finding R39).
 
 Closed:
+- Sign-off and release 1.0: route-20's release sign-off passes (commit 32a4ae5), with every own
+  check.
 - Specification, interface, review, reference model and RTL (frozen at commit 3dc9b1c; changed
   since for two reasoned fixes and for the five mends of commit aa1770c).
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
@@ -71,9 +74,6 @@ Closed:
 - The integration note gives route-19's figures.
 
 Open:
-- Route-19's stages were not built by one `make signoff` from a clean checkout, which is what signs
-  the block off; that rebuild has not ended.
-- Release 1.0 (`signoff run signoff/fpn.toml --release` from a clean checkout) is not made.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.
 - The bench's run time (81 s of runs in route-19's whole sign-off at commit 4c34f9f, 66 s at commit
@@ -85,7 +85,8 @@ Open:
 ## Targets
 
 The figures are those of run route-19's final database and its whole sign-off (commit 4c34f9f)
-where a row names route-19, and otherwise those of the run that the row names.
+where a row names route-19, and otherwise those of the run that the row names. Route-20's
+databases are identical to route-19's, and its release sign-off gives the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -129,6 +130,9 @@ a damaged view. On a final database and its sign-off outputs, `make checks` runs
 checks, `make power-report` writes the drop and current tables of both power runs, and
 `make clock-report SKEW_DATABASE=...` reports clock insertion and port register spread of any
 stage database.
+
+A stage's result depends on its thread count. Route-20 ran `make place FPN_THREADS=8`, `make grt
+FPN_THREADS=4` and `make build/fpn/6_final.gds build/fpn/6_final.v FPN_THREADS=7` in turn, which reproduce route-19's databases exactly.
 
 The build folder is build/, which may be a link to a cache outside the checkout.
 

@@ -53,8 +53,8 @@ Closed:
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
   seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-19
   sign-off; 28 of 30 mutants and 16 of 20 in control logic caught).
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 3c97add, 1,841 s
-  at 4 jobs and 4 threads beside a layout run and a sign-off).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 3d9716d, 1,562 s
+  at 4 jobs and 4 threads; the next commit changes this line only).
 - Routability: no edge over capacity after the first global route, and every detailed route of
   route-19, ECO rounds included, ends with no marker.
 - Setup and hold at every mode and corner (route-19's sign-off: slack passes, 60 of 60 items).

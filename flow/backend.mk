@@ -20,12 +20,12 @@ gds: $(FPN_BUILD)/6_final.gds
 # stage inputs
 BACKEND_COMMON = $(STAGE_COMMON) flow/stage_report.tcl flow/layer_rc.tcl
 cts_INPUTS = $(BACKEND_COMMON) flow/cts.tcl flow/strip_sides.tcl $(FPN_BUILD)/3_2_place.odb
-grt_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/clock_trunks.tcl flow/global_route.tcl $(FPN_BUILD)/4_1_cts.odb
+grt_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/clock_trunks.tcl flow/macro_diodes.tcl flow/global_route.tcl $(FPN_BUILD)/4_1_cts.odb
 route_INPUTS = $(BACKEND_COMMON) flow/route.tcl $(FPN_BUILD)/5_1_grt.odb
-eco_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/eco.tcl $(FPN_BUILD)/5_2_route.odb
-eco2_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/eco.tcl $(FPN_BUILD)/5_3_eco.odb
-eco3_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/eco.tcl $(FPN_BUILD)/5_4_eco.odb
-final_INPUTS = $(BACKEND_COMMON) flow/finish.tcl $(FPN_BUILD)/5_5_eco.odb
+eco_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_2_route.odb
+eco2_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_3_eco.odb
+eco3_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_4_eco.odb
+final_INPUTS = $(BACKEND_COMMON) flow/macro_diodes.tcl flow/finish.tcl $(FPN_BUILD)/5_5_eco.odb
 STREAM_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(SRAM_NAMES),$(SRAM_LEF_DIR)/$(sram).lef)
 STREAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

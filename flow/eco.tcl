@@ -336,6 +336,13 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_buf
   -verbose
 repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -verbose
 
+# Buffers that the repairs put in front of an SRAM input or behind an SRAM output take a diode
+# beside their pin, as the global route stage gave every such pin (macro_diodes.tcl).
+source flow/macro_diodes.tcl
+if {[llength [add_macro_diodes $to]] > 0} {
+  global_connect
+}
+
 # Cells that the repairs left alone are locked while the new and resized ones are legalized, so
 # that only the latter move and have their nets routed again.
 set locked {}
@@ -533,6 +540,7 @@ if {$rerouted} {
   set violations "none, since nothing was routed again"
 }
 check_antennas -report_file $build/reports/${to}_antennas.txt
+set bare_macro_pins [report_macro_diodes $to]
 
 set unrouted {}
 foreach net [$block getNets] {
@@ -552,4 +560,5 @@ report_stage $to
 set summary [open $build/reports/$to.txt a]
 puts $summary [format "before the eco: setup wns %.3f ns, hold wns %.3f ns" $setup_before $hold_before]
 puts $summary "nets routed again [dict size $touched], router violations $violations"
+puts $summary "SRAM gate pins with no diode on their net: $bare_macro_pins"
 close $summary

@@ -29,6 +29,10 @@ foreach inst $untouched {
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas -report_file $build/reports/6_final_antennas.txt
+source flow/macro_diodes.tcl
+if {[report_macro_diodes 6_final] > 0} {
+  error "SRAM gate pins with no diode on their net, see $build/reports/6_final_macro_diodes.txt"
+}
 
 # The drawn clock trunks lie under obstructions of their own, which kept the routers off them, and
 # the router's checker reads a wire inside an obstruction as a short (route-16's sign-off, 16 on

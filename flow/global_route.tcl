@@ -75,6 +75,13 @@ foreach west $supply_boxes {
 }
 puts "narrow gaps between TopMetal1 supply wires blocked: $gaps"
 
+# Each SRAM input and each gate that an SRAM drives gets a diode beside it before the first
+# route; macro_diodes.tcl gives the reason.
+source flow/macro_diodes.tcl
+add_macro_diodes 5_1_grt
+global_connect
+detailed_placement
+
 # The router could not clear the last edges at the ends of strip M. With Metal2 at the 0.65
 # reserve of placement, route-5a stopped after 67 iterations with 82 grid edges over capacity, 41
 # of them at the west edge of the west end channel; with 0.5 the same
@@ -152,10 +159,16 @@ foreach round {first second} {
 # short of hold at the slow corner, which a last hold pass mends with one buffer.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -verbose
+# the repairs' buffers in front of SRAM inputs, and behind SRAM outputs, take diodes too
+add_macro_diodes 5_1_grt_repair
+global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 check_placement -verbose
+if {[report_macro_diodes 5_1_grt] > 0} {
+  error "SRAM gate pins with no diode on their net, see $build/reports/5_1_grt_macro_diodes.txt"
+}
 check_antennas -report_file $build/reports/5_1_grt_antennas.txt
 
 # The trunks are drawn last, since the antenna repair stops (ANT-0008) on a design in which only

@@ -13,10 +13,12 @@ POWER_VARIANT ?= -D power_run=test=workload,case=workload -D power_from=pw_from_
 .PHONY: power-variant check-em-derated check-clock-trunk-width check-peak-power
 .PHONY: check-em-derated-bad check-clock-trunk-width-bad check-peak-power-bad
 .PHONY: power-report clock-report clock-report-bad
+.PHONY: check-antenna-strict check-antenna-strict-bad
 
 # the power variant runs before the checks that read it
 checks: check-reset-x check-scan-shift check-bist-cycles check-clock-trunk-width
 checks: power-variant check-em-derated check-peak-power
+checks: check-antenna-strict
 
 check-reset-x:
 	scripts/reset_x/run.sh rtl $(CHECKS_BUILD)/reset_x/rtl
@@ -45,6 +47,10 @@ check-clock-trunk-width:
 
 check-peak-power:
 	scripts/peak_power/run.sh $(SIGNOFF_OUT) $(POWER_VARIANT_OUT)
+
+check-antenna-strict: GDS ?= $(FPN_BUILD)/6_final.gds
+check-antenna-strict:
+	scripts/antenna_strict/run.sh $(GDS) $(CHECKS_BUILD)/antenna_strict/run
 
 # clock insertion and port register spread of a stage database, with its extraction if given
 clock-report: SKEW_DATABASE ?= $(FINAL_DATABASE)
@@ -138,3 +144,19 @@ clock-report-bad:
 	SKEW_DATABASE=$(CHECKS_BUILD)/clock_report/bad/missing.odb SKEW_SPEF= SKEW_REPORT=$(CHECKS_BUILD)/clock_report/bad/missing.txt \
 	  openroad -exit -no_init -threads 1 scripts/clock_report/report.tcl > $(CHECKS_BUILD)/clock_report/bad/result.txt 2>&1 || true
 	grep -q "^clock report FAIL: missing" $(CHECKS_BUILD)/clock_report/bad/result.txt
+
+# the long wire and the diode joined only on Metal3 must fail, the diode on Metal1 and a ratio of 210 must pass
+check-antenna-strict-bad:
+	$(PYTHON_EXE) scripts/antenna_strict/bad_gds.py $(CHECKS_BUILD)/antenna_strict/bad
+	for case in long_wire high_diode metal1_diode margin; do \
+	  scripts/antenna_strict/run.sh $(CHECKS_BUILD)/antenna_strict/bad/$$case.gds $(CHECKS_BUILD)/antenna_strict/bad/$$case $$case \
+	    > $(CHECKS_BUILD)/antenna_strict/bad/$$case.txt || true; \
+	done
+	for case in long_wire high_diode; do \
+	  grep -q "^FAIL Ant.b_Metal2 ratio [0-9.]* at " $(CHECKS_BUILD)/antenna_strict/bad/$$case.txt || exit 1; \
+	  tail -1 $(CHECKS_BUILD)/antenna_strict/bad/$$case.txt | grep -q "^CHECK antenna_strict FAIL" || exit 1; \
+	done
+	tail -1 $(CHECKS_BUILD)/antenna_strict/bad/metal1_diode.txt | grep -q "^CHECK antenna_strict PASS: 0 markers"
+	grep -q "^NOTE Ant.b_Metal2 ratio 2[01][0-9.]* at .*, within 220$$" $(CHECKS_BUILD)/antenna_strict/bad/margin.txt
+	! grep -q "^FAIL" $(CHECKS_BUILD)/antenna_strict/bad/margin.txt
+	tail -1 $(CHECKS_BUILD)/antenna_strict/bad/margin.txt | grep -q "^CHECK antenna_strict PASS: 12 markers, none over 220"

@@ -6,7 +6,7 @@ SRAM_GDS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: cts grt route eco eco2 eco3 final gds
+.PHONY: cts grt route eco eco2 eco3 eco4 final gds
 
 cts: $(FPN_BUILD)/4_1_cts.odb
 grt: $(FPN_BUILD)/5_1_grt.odb
@@ -14,6 +14,7 @@ route: $(FPN_BUILD)/5_2_route.odb
 eco: $(FPN_BUILD)/5_3_eco.odb
 eco2: $(FPN_BUILD)/5_4_eco.odb
 eco3: $(FPN_BUILD)/5_5_eco.odb
+eco4: $(FPN_BUILD)/5_6_eco.odb
 final: $(FPN_BUILD)/6_final.odb
 gds: $(FPN_BUILD)/6_final.gds
 
@@ -25,7 +26,11 @@ route_INPUTS = $(BACKEND_COMMON) flow/route.tcl $(FPN_BUILD)/5_1_grt.odb
 eco_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_2_route.odb
 eco2_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_3_eco.odb
 eco3_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_4_eco.odb
-final_INPUTS = $(BACKEND_COMMON) flow/macro_diodes.tcl flow/finish.tcl $(FPN_BUILD)/5_5_eco.odb
+eco3_stream_INPUTS = flow/setup.tcl flow/stream_def.tcl $(FPN_BUILD)/5_5_eco.odb
+eco3_antenna_INPUTS = scripts/antenna_strict/run.sh scripts/antenna_strict/markers.py $(FPN_BUILD)/5_5_eco.gds
+eco4_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/antenna_marks.tcl flow/eco.tcl \
+  $(FPN_BUILD)/5_5_eco.odb $(FPN_BUILD)/reports/5_5_eco_antenna_strict.txt
+final_INPUTS = $(BACKEND_COMMON) flow/macro_diodes.tcl flow/finish.tcl $(FPN_BUILD)/5_6_eco.odb
 STREAM_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(SRAM_NAMES),$(SRAM_LEF_DIR)/$(sram).lef)
 STREAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -52,6 +57,24 @@ $(FPN_BUILD)/5_4_eco.odb: $(FPN_BUILD)/stamps/eco2.sum
 $(FPN_BUILD)/5_5_eco.odb: $(FPN_BUILD)/stamps/eco3.sum
 	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(STAGE_OPENROAD) flow/eco.tcl -log $(FPN_BUILD)/logs/5_5_eco.log
 
+# The stricter antenna deck runs on the third round's stream, and a fourth round gives a diode to
+# each gate that it marks, since check_antennas counts a driver from any layer that joins it.
+$(FPN_BUILD)/5_5_eco.def: $(FPN_BUILD)/stamps/eco3_stream.sum
+	STREAM_STAGE=5_5_eco $(STAGE_OPENROAD) flow/stream_def.tcl -log $(FPN_BUILD)/logs/5_5_eco_def.log
+
+$(FPN_BUILD)/5_5_eco.gds: $(FPN_BUILD)/5_5_eco.def
+	$(call stream,5_5_eco)
+
+$(FPN_BUILD)/reports/5_5_eco_antenna_strict.txt: $(FPN_BUILD)/stamps/eco3_antenna.sum
+	ANTENNA_THREADS=$(FPN_THREADS) scripts/antenna_strict/run.sh $(FPN_BUILD)/5_5_eco.gds \
+	  $(FPN_BUILD)/antenna_strict/5_5_eco > $@.part || true
+	grep -q "^CHECK antenna_strict" $@.part
+	mv $@.part $@
+
+$(FPN_BUILD)/5_6_eco.odb: $(FPN_BUILD)/stamps/eco4.sum
+	ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_ANTENNA_MARKERS=$(FPN_BUILD)/reports/5_5_eco_antenna_strict.txt \
+	  $(STAGE_OPENROAD) flow/eco.tcl -log $(FPN_BUILD)/logs/5_6_eco.log
+
 $(FPN_BUILD)/6_final.odb: $(FPN_BUILD)/stamps/final.sum
 	$(STAGE_OPENROAD) flow/finish.tcl -log $(FPN_BUILD)/logs/6_final.log
 
@@ -60,16 +83,20 @@ $(FPN_BUILD)/6_final.v $(FPN_BUILD)/6_final.def $(FPN_BUILD)/6_final.spef: $(FPN
 # The technology file names its LEFs relative to the DEF's folder, and a stream that misses
 # them loses its vias with no more than a warning, so any warning but the kit's own empty SRAM
 # bit-cell placeholders stops the stage.
-$(FPN_BUILD)/6_final.gds: $(FPN_BUILD)/stamps/gds.sum
+define stream
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(IHP_PLATFORM)/sg13g2.lyt \
 	  --output $(FPN_BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FPN_BUILD) \
 	  --map-files $(KIT_LAYER_MAP)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=fpn -rd in_def=$(FPN_BUILD)/6_final.def -rd in_files="$(STREAM_GDS)" \
-	  -rd seal_file= -rd out_file=$(@:.gds=_part.gds) -rd tech_file=$(FPN_BUILD)/klayout.lyt \
-	  -rd layer_map=$(KIT_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py > $(FPN_BUILD)/logs/6_final_gds.log 2>&1
-	! grep -i -E 'warning|error' $(FPN_BUILD)/logs/6_final_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
-	mv $(@:.gds=_part.gds) $@
+	  klayout -zz -rd design_name=fpn -rd in_def=$(FPN_BUILD)/$(1).def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd out_file=$(FPN_BUILD)/$(1)_part.gds -rd tech_file=$(FPN_BUILD)/klayout.lyt \
+	  -rd layer_map=$(KIT_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py > $(FPN_BUILD)/logs/$(1)_gds.log 2>&1
+	! grep -i -E 'warning|error' $(FPN_BUILD)/logs/$(1)_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'
+	mv $(FPN_BUILD)/$(1)_part.gds $(FPN_BUILD)/$(1).gds
+endef
+
+$(FPN_BUILD)/6_final.gds: $(FPN_BUILD)/stamps/gds.sum
+	$(call stream,6_final)
 
 # views for chip integration
 HANDOFF = $(FPN_BUILD)/handoff

@@ -339,7 +339,15 @@ repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -verbose
 # Buffers that the repairs put in front of an SRAM input or behind an SRAM output take a diode
 # beside their pin, as the global route stage gave every such pin (macro_diodes.tcl).
 source flow/macro_diodes.tcl
-if {[llength [add_macro_diodes $to]] > 0} {
+set new_diodes [add_macro_diodes $to]
+
+# Each gate that the stricter antenna deck marked on the stream before this round gets a diode
+# beside each of its inputs. A mark inside a macro is named only, since its pin has its diode.
+if {[info exists ::env(ECO_ANTENNA_MARKERS)]} {
+  source flow/antenna_marks.tcl
+  lappend new_diodes {*}[add_marker_diodes $::env(ECO_ANTENNA_MARKERS) $to]
+}
+if {[llength $new_diodes] > 0} {
   global_connect
 }
 

@@ -35,7 +35,7 @@ STAGE_COMMON = flow/setup.tcl
 floorplan_INPUTS = $(STAGE_COMMON) flow/floorplan.tcl $(FPN_BUILD)/1_synth.v $(FPN_BUILD)/1_synth.sdc
 scan_INPUTS = $(STAGE_COMMON) flow/scan.tcl $(FPN_BUILD)/2_1_floorplan.odb
 pdn_INPUTS = $(STAGE_COMMON) flow/pdn.tcl $(FPN_BUILD)/2_2_scan.odb
-gpl_INPUTS = $(STAGE_COMMON) flow/global_place.tcl flow/scan_chains.tcl $(FPN_BUILD)/2_3_pdn.odb
+gpl_INPUTS = $(STAGE_COMMON) flow/macro_diodes.tcl flow/global_place.tcl flow/scan_chains.tcl $(FPN_BUILD)/2_3_pdn.odb
 place_INPUTS = $(STAGE_COMMON) flow/detail_place.tcl flow/strip_sides.tcl flow/check_floorplan.tcl $(FPN_BUILD)/3_1_gpl.odb
 
 $(FPN_BUILD)/stamps/synth.sum: $(SYNTH_INPUTS) FORCE

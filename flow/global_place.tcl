@@ -101,6 +101,11 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# diodes of the SRAM inputs, fixed beside their pins (macro_diodes.tcl)
+source flow/macro_diodes.tcl
+place_macro_input_diodes 3_1_gpl
+global_connect
+
 # routability driven, with the layer adjustments of read_stage; timing is repaired after it
 global_placement -routability_driven -density 0.6 -pad_left $padding -pad_right $padding
 

@@ -75,8 +75,8 @@ foreach west $supply_boxes {
 }
 puts "narrow gaps between TopMetal1 supply wires blocked: $gaps"
 
-# Each SRAM input and each gate that an SRAM drives gets a diode beside it before the first
-# route; macro_diodes.tcl gives the reason.
+# Each gate that an SRAM drives, and each SRAM input whose net the repairs changed, gets a diode
+# beside it before the first route (macro_diodes.tcl).
 source flow/macro_diodes.tcl
 add_macro_diodes 5_1_grt
 global_connect

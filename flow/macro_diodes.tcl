@@ -4,16 +4,18 @@
 # check_antennas sees neither the metal and gates inside the macro nor that a driver inside it
 # joins its output pin only through the macro's own metal. In the stream, a net into an SRAM
 # input can therefore break the cumulative ratio while check_antennas passes: with the macro's
-# own wire up to 41% of the limit, a route of some 100 um on Metal2 to Metal4 that reaches its
-# driver only on a higher layer is enough. Every input of a macro therefore gets an
-# sg13g2_antennanp beside it, and so does every gate that a macro output drives, since a new
-# route moves such faults from net to net.
-#
-# A pin counts as protected when a diode on its net stands within macro_diode_reach of it. The
-# diode of a macro input stands in the row beyond the pin edge, that of a driven gate on the
-# gate's place; the caller legalizes and routes them.
+# own wire up to 41% of the limit, some 100 um of route that reaches its driver only on a higher
+# layer is enough. Every input of a macro therefore gets an sg13g2_antennanp beside it, and so
+# does every gate that a macro output drives, since a new route moves such faults from net to net.
+# A pin counts as protected when a diode or a tie cell on its net stands within macro_diode_reach
+# of it, or of the nearest row for a macro pin.
 
-set macro_diode_reach 12.0
+set macro_diode_reach 15.0
+
+# a tie cell's output is a drain tied on Metal1, and the flow keeps it within 5 um of its load
+proc macro_pin_protector {master} {
+  expr {[$master getName] in {sg13g2_antennanp sg13g2_tielo sg13g2_tiehi}}
+}
 
 proc macro_diode_master {} {
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -23,8 +25,128 @@ proc macro_diode_master {} {
   return $master
 }
 
+# Before global placement the diode of each macro input is fixed in the rows nearest its pin edge,
+# in the order of the pins along it, since a legalizer that meets a pin edge already crowded with
+# cells pushed them 20 to 30 um aside. Where the pin edge faces no rows, as below strip N, the
+# nearest row serves.
+proc place_macro_input_diodes {tag} {
+  set block [ord::get_db_block]
+  set diode [macro_diode_master]
+  set width [$diode getWidth]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+        continue
+      }
+      # the tree builder's latency balancing stops on a diode among its sinks, so the clock
+      # pins take theirs at the global route stage
+      if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [macro_pin_protector [[$other getInst] getMaster]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $x $y $iterm]
+    }
+    set next_free [dict create]
+    set rows [macro_side_rows $inst]
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin x y iterm
+      set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
+      set target [expr {$x - $width / 2}]
+      set best {}
+      foreach row [dict get $rows [expr {$below ? "below" : "above"}]] {
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set row_x [lindex [$row getOrigin] 0]
+        set slot [expr {$row_x + (($target - $row_x + $site / 2) / $site) * $site}]
+        set name [$row getName]
+        if {[dict exists $next_free $name]} {
+          set slot [expr {max($slot, [dict get $next_free $name])}]
+        }
+        if {$slot < [$row_box xMin] || $slot + $width > [$row_box xMax]} {
+          continue
+        }
+        set row_y [expr {$below ? [$row_box yMax] : [$row_box yMin]}]
+        set cost [expr {abs($slot - $target) + abs($row_y - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $row $slot]
+        }
+      }
+      if {$best eq ""} {
+        error "no row for the diode of [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      lassign $best cost row slot
+      set diode_inst [odb::dbInst_create $block $diode macro_diode_${tag}_[llength $added]]
+      $diode_inst setOrient [$row getOrient]
+      $diode_inst setLocation $slot [lindex [$row getOrigin] 1]
+      $diode_inst setPlacementStatus LOCKED
+      [$diode_inst findITerm A] connect [$iterm getNet]
+      dict set next_free [$row getName] [expr {$slot + $width}]
+      lappend added $diode_inst
+    }
+  }
+  puts "macro input diodes at $tag: [llength $added] fixed beside their pins"
+  return $added
+}
+
+# rows within 200 um of each long edge of a macro, by side
+proc macro_side_rows {inst} {
+  set box [$inst getBBox]
+  set depth [ord::microns_to_dbu 200]
+  set rows [dict create below {} above {}]
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] - $depth || [$row_box xMin] >= [$box xMax] + $depth} {
+      continue
+    }
+    if {[$row_box yMax] <= [$box yMin] && [$row_box yMax] > [$box yMin] - $depth} {
+      dict lappend rows below $row
+    } elseif {[$row_box yMin] >= [$box yMax] && [$row_box yMin] < [$box yMax] + $depth} {
+      dict lappend rows above $row
+    }
+  }
+  return $rows
+}
+
+# distance from a macro's edge to the nearest row that overlaps it, by side
+proc macro_row_gap {inst} {
+  set box [$inst getBBox]
+  set gaps [dict create]
+  dict for {side rows} [macro_side_rows $inst] {
+    set gap ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+        continue
+      }
+      set distance [expr {$side eq "below" ? [$box yMin] - [$row_box yMax] : [$row_box yMin] - [$box yMax]}]
+      if {$gap eq "" || $distance < $gap} {
+        set gap $distance
+      }
+    }
+    dict set gaps $side [expr {$gap eq "" ? 0 : $gap}]
+  }
+  return $gaps
+}
+
 # Every gate pin that needs a diode: each signal input of a macro, and each cell input on a net
-# that a macro output drives. Each entry is {iterm macro_box}, with an empty box for a driven gate.
+# that a macro output drives. Each entry is {iterm macro_box allowance}: a macro pin is measured
+# from the nearest row on its side, and a driven gate has no box and no allowance.
 proc macro_diode_gates {} {
   set block [ord::get_db_block]
   set diode [macro_diode_master]
@@ -34,18 +156,21 @@ proc macro_diode_gates {} {
       continue
     }
     set box [$inst getBBox]
+    set gaps [macro_row_gap $inst]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        lappend gates [list $iterm $box]
+        lassign [$iterm getAvgXY] found x y
+        set side [expr {$y - [$box yMin] < [$box yMax] - $y ? "below" : "above"}]
+        lappend gates [list $iterm $box [dict get $gaps $side]]
       } elseif {[$iterm isOutputSignal]} {
         foreach sink [$net getITerms] {
           set sink_master [[$sink getInst] getMaster]
           if {[$sink isInputSignal] && ![$sink_master isBlock] && $sink_master ne $diode} {
-            lappend gates [list $sink {}]
+            lappend gates [list $sink {} 0]
           }
         }
       }
@@ -54,18 +179,19 @@ proc macro_diode_gates {} {
   return $gates
 }
 
-# distance from a gate pin to the nearest diode on its net, in DBU, or -1 if the net has none
-proc macro_diode_distance {iterm} {
-  set diode [macro_diode_master]
+# distance from a gate pin to the nearest diode or tie cell on its net, in DBU, less the allowance
+# across a macro's rowless margin, or -1 if the net has none
+proc macro_diode_distance {iterm allowance} {
   lassign [$iterm getAvgXY] found x y
   set best -1
   foreach other [[$iterm getNet] getITerms] {
     set inst [$other getInst]
-    if {[$inst getMaster] ne $diode} {
+    if {![macro_pin_protector [$inst getMaster]]} {
       continue
     }
     set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set dy [expr {max(0, abs(([$box yMin] + [$box yMax]) / 2 - $y) - $allowance)}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + $dy}]
     if {$best < 0 || $distance < $best} {
       set best $distance
     }
@@ -81,13 +207,12 @@ proc add_macro_diodes {tag} {
   set width [$diode getWidth]
   set height [$diode getHeight]
   set reach [ord::microns_to_dbu $::macro_diode_reach]
-  set halo [ord::microns_to_dbu 2]
   set added {}
   set gates [macro_diode_gates]
   foreach gate $gates {
-    lassign $gate iterm box
+    lassign $gate iterm box allowance
     set net [$iterm getNet]
-    set distance [macro_diode_distance $iterm]
+    set distance [macro_diode_distance $iterm $allowance]
     if {$distance >= 0 && $distance <= $reach} {
       continue
     }
@@ -100,9 +225,9 @@ proc add_macro_diodes {tag} {
     if {$box eq ""} {
       set diode_y [expr {$y - $height / 2}]
     } elseif {$y - [$box yMin] < [$box yMax] - $y} {
-      set diode_y [expr {[$box yMin] - $halo - $height}]
+      set diode_y [expr {[$box yMin] - $allowance - $height}]
     } else {
-      set diode_y [expr {[$box yMax] + $halo}]
+      set diode_y [expr {[$box yMax] + $allowance}]
     }
     set inst [odb::dbInst_create $block $diode macro_diode_${tag}_[llength $added]]
     $inst setLocation $diode_x $diode_y
@@ -123,9 +248,9 @@ proc report_macro_diodes {stage} {
   set bare {}
   set worst 0
   foreach gate $gates {
-    set iterm [lindex $gate 0]
+    lassign $gate iterm box allowance
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set distance [macro_diode_distance $iterm]
+    set distance [macro_diode_distance $iterm $allowance]
     if {$distance < 0} {
       if {![[$iterm getNet] isDoNotTouch]} {
         lappend bare $name
@@ -138,7 +263,7 @@ proc report_macro_diodes {stage} {
     }
   }
   set stream [open $::build/reports/${stage}_macro_diodes.txt w]
-  puts $stream [format "gate pins %d; with no diode on the net %d; diode beyond %.1f um %d; farthest %.2f um" \
+  puts $stream [format "gate pins %d; with no diode on the net %d; diode beyond %.1f um %d; farthest %.2f um (beyond a macro's rowless margin)" \
     [llength $gates] [llength $bare] $::macro_diode_reach [llength $far] [ord::dbu_to_microns $worst]]
   foreach line $far {
     puts $stream "beyond reach: $line"

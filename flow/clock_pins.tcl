@@ -48,9 +48,10 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clock_pin_buffer_$buffered -net_name clock_pin_net_$buffered
-  [$block findNet clock_pin_net_$buffered] setSigType CLOCK
-  puts $report [format "%s: %.3f ns at slow on %s, sg13g2_buf_8 clock_pin_buffer_%d" [get_full_name $pin] $slew \
-    [get_full_name $net] $buffered]
+  set new_net [[sta::sta_to_db_pin $pin] getNet]
+  $new_net setSigType CLOCK
+  puts $report [format "%s: %.3f ns at slow on %s, now on %s from %s" [get_full_name $pin] $slew \
+    [get_full_name $net] [$new_net getName] [[[$new_net getFirstOutput] getInst] getName]]
 }
 
 # the later clocks move hold at the registers' inputs, and setup on their paths

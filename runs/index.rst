@@ -881,6 +881,56 @@ judged on route-3's layout are in the power grid record.
      - 0 / 0
      - 57.8%
      -
+   * - route-21
+     - e68736f
+     - detailed route (stopped in the first ECO round)
+     - -0.149
+     - -0.492
+     - -0.003 fast
+     - 0
+     - 0
+     - 58.6%
+     -
+   * - route-22
+     - 322e81a
+     - detailed route (router stopped, DRT-0206)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 8
+     - 58.7%
+     -
+   * - route-23
+     - 4e61ed3
+     - global route stage
+     - -0.114
+     - -0.487
+     - +0.050 fast
+     - 0
+     - not reached
+     - 58.3%
+     -
+   * - route-23
+     - 4e61ed3
+     - detailed route
+     - -0.428
+     - -2.899
+     - -0.003 fast
+     - 0
+     - 0
+     - 58.3%
+     -
+   * - route-23
+     - 4e61ed3
+     - final, sign-off (setup at slow, hold at fast)
+     - +0.101
+     - 0
+     - +0.022 fast
+     - 0
+     - 0 / 0
+     - 58.4%
+     - 45,916
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -894,8 +944,11 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-20 is route-19 rebuilt by make from a clean checkout, with every stage database identical to
-route-19's, and its row gives the release sign-off's figures. Route-19's final row gives its
+Route-23 lays out the same RTL with antenna diodes at every SRAM pin, and its final row gives its
+whole sign-off's figures. Route-21 added those diodes at the global route stage and was stopped in
+its first ECO round, and route-22's detailed route stopped on a router error; their short records are
+sections of route-23's. Route-20 is route-19 rebuilt by make from a clean checkout, with every
+stage database identical to route-19's, and its row gives the release sign-off's figures. Route-19's final row gives its
 sign-off's figures, and the rows before it the flow's, as for route-16 and route-17. Route-18 was
 stopped in its first ECO round, and its short record is a section of route-19's. Route-15 was stopped after its detailed
 route, and its short record is a section of route-16's. Route-10, route-11, route-12 and route-12b

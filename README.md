@@ -5,7 +5,7 @@ features C5, C4 and C3 from the frame-store DMA, computes the 32-channel pyramid
 and P3 depth-first, tile by tile, and streams them to the detection head. It is one flat block in
 IHP SG13G2 with twelve SRAM macros, clocked at 117.5 MHz, with 14 MAC lanes.
 
-![final layout, run route-19](runs/route-19.png)
+![final layout, run route-23](runs/route-23.png)
 
 The specification is doc/spec.rst, the ports and registers are doc/interface.rst, chip
 integration's reference (pins, taps, power, clocks, resets, test access, views) is
@@ -14,104 +14,113 @@ holds the table of the runs and a record of each run that decided something.
 
 ## Status
 
-Release 1.0 is signed off. Run route-20 rebuilt the block by make from a clean checkout of
-commit 4c34f9f, and its release sign-off (`signoff run signoff/fpn.toml --release`, 7 jobs, commit
-32a4ae5) ended SIGNOFF PASS: 30 checks passed with the lock compared, and frozen, rebuilt, levels
-and faults had nothing to judge. Every own check passes on route-20: reset_x, scan_shift, bist_cycles,
-clock_trunk_width, em_derated (worst Metal5 at 88.5% of the derated limit in BIST), peak_power and
-the floorplan check (59.2% utilization). signoff/pending is empty. The release run's DRC leaves out
-the kit's extra rules, since the block has more than 10,000 cells (the tool's note). A whole
-sign-off of the same database at commit 4c34f9f ran them and passed with no marker (route-19's
-record).
+Run route-23 lays the block out again with an antenna diode beside every SRAM input and every gate
+that an SRAM output drives, and its whole sign-off (`signoff run signoff/fpn.toml --record`, commit
+4e61ed3, 10 jobs, lock compared) ended SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels,
+faults and record (written, not compared) had nothing to judge. Every own check passes on it but
+em_derated, whose sign-off solve puts one Metal1 supply pin finger at 104.3% of the derated limit
+(listed in signoff/pending); antenna_strict passes. Release 1.0 (runs route-19 and route-20) passed
+sign-off but has no such diodes, and a stricter form of the kit's antenna deck, which counts a diode
+or driver only from the layer that joins it, marks its kind of layout: on route-21, which shares its
+placement, it marked address gates inside ``u_ob0`` at up to 291.9 and standard-cell gates at up to
+583.1 against 200 (review finding R40). Sign-off's antenna check reads only the SRAM LEF's antenna
+values and passes such nets, so the project's antenna_strict check stands in for it on the stream,
+as `signoff help closing` (section ihp-sg13g2) advises. Route-23 supersedes release 1.0; no
+`--release` run of it has been made.
 
-The RTL changed at commit aa1770c to mend five defects at one-sided resets, a stopped TCK and an
-empty frame (review findings R33 to R37), and the block was laid out again as run route-19, in
-stages taken from more than one checkout. Route-20 repeated it with make at the same thread counts
-(8 through detailed placement, 4 for the clock tree and global route, 7 from the detailed route
-on), and every stage database and the final netlist are identical to route-19's. The layout ends
-at +0.093 ns setup at slow and +0.025 ns hold at fast, with no routing marker. `make handoff` on
-route-20 builds the views and passes its checks.
+Route-23 fixes 2,456 diodes in the rows beside the SRAM inputs before global placement (pins
+driven by a tie cell count the tie cell), adds the diodes of the driven gates and of the clock pins
+at the global route stage, and gives a diode to every SRAM pin whose net a later repair leaves
+with none: 4,555 SRAM diodes in all. The stricter deck then runs on the third ECO round's stream,
+and a fourth round gives diodes to each cell that it marks. On route-23 that stream already
+passed (92 marks over 200, none over 220), and the fourth round added 6 diodes at two cells. A
+clock-pin stage then gave three read registers of ``u_ts4.conv`` a clock buffer each, since the
+tree had left them on a 1,050 um branch net at up to 249.19 ps of slew against 150 ps. The final
+stream passes antenna_strict with 82 marks over 200 and none over 220. The layout ends at +0.101 ns
+setup at slow and +0.022 ns hold at fast with no routing marker (route-23's record).
 
-What route-19 mended against route-17:
-- Gate simulation: the failure of every synthesized-netlist run at the second seed was the SRAM
-  models' rule check armed inside the power-on reset, whose first two clk edges leave the weight
-  store's enables and the BIST enable at their power-up values. The models now check the rule from
-  a port's fourth rising edge on (commit bd48537, review finding R38); `make macro-models` shows
-  the rule still reports an access beside an enable change after that window. The RTL is unchanged.
-- The ECO counts pin swaps as touched and stops on a net with no wire (commit 8d1d4fa): no open
-  net, and parasitics, routing and LVS pass.
-- Clock-pin slew: dummy loads follow their leaf buffer (commit 8d1d4fa), and a tree buffer whose
-  farthest load lies over 200 um away is an sg13g2_buf_16 (commit 2ec0149); clocks passes.
-- Mutants 2 and 94, which survived route-17's draw, are caught by a second reset_read sweep
-  (review finding R39).
+Route-23 ran the flow of commit 4e61ed3 (`make place FPN_THREADS=8`, `make grt FPN_THREADS=4`,
+then every later stage at 7 threads), in stages taken from more than one build folder of the
+same files; a clean rebuild by make from a checkout has not been run.
 
 Closed:
-- Sign-off and release 1.0: route-20's release sign-off passes (commit 32a4ae5), with every own
-  check.
+- Antenna protection of the SRAM pins and the stricter antenna check on the stream (route-23:
+  antenna_strict passes, 82 marks over 200, none over 220; check_antennas passes).
+- Sign-off of route-23: SIGNOFF PASS in the whole run at commit 4e61ed3 (29 checks, DRC with the
+  kit's extra rules passing with no marker).
 - Specification, interface, review, reference model and RTL (frozen at commit 3dc9b1c; changed
   since for two reasoned fixes and for the five mends of commit aa1770c).
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
-  seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-19
-  sign-off; 28 of 30 mutants and 16 of 20 in control logic caught).
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 3d9716d, 1,562 s
-  at 4 jobs and 4 threads; the next commit changes this line only).
+  seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-23
+  sign-off: 28 of 30 mutants and 16 of 20 in control logic caught).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 322e81a,
+  924 s at 4 jobs and 4 threads; not yet run on the later commits).
 - Routability: no edge over capacity after the first global route, and every detailed route of
-  route-19, ECO rounds included, ends with no marker.
-- Setup and hold at every mode and corner (route-19's sign-off: slack passes, 60 of 60 items).
-- Electrical, port skew and clock-pin slew (route-19's sign-off: electrical 28 of 28, clocks 33 of 33).
+  route-23, ECO rounds and the clock-pin stage included, ends with no marker.
+- Setup and hold at every mode and corner, electrical limits, port skew and clock-pin slew
+  (route-23's sign-off: slack 60 of 60, electrical 28 of 28, clocks 33 of 33).
 - Clock trunks: drawn at twice the minimum width from each clock port to its first buffer, with no
-  wire of minimum width and no port diode (clock_trunk_width passes on route-19).
+  wire of minimum width and no port diode (clock_trunk_width passes on route-23).
 - Documents: the first access after each reset, weight access timing, the MBIST_CTRL handshake and
   MBIST_STATUS copy, empty frames, refusals, STATUS timing, clock ranges, the crossing constraints
   and the throughput figures' quad are stated as the repaired design behaves.
 - Views for chip integration: `make handoff` builds them from a final database and checks the
-  abstract, the keep-out and each timing model against the flat block (passes on route-19's final
-  database, 3 threads).
-- Power and drop report of both power runs (`make power-report`, route-19's final database and
-  sign-off outputs: the Metal1 rails solved without the pin ties read 35.3% of the derated limit in
-  BIST against the sign-off solve's 83.3%) and the clock arrival report of any stage database
-  (`make clock-report`).
-- The integration note gives route-19's figures.
+  abstract, the keep-out and each timing model against the flat block (`make handoff` ran on route-23's final database; its results are read into the integration
+  note's renewal, which is not finished).
+- Power and drop report of both power runs (`make power-report`) and the clock arrival report of any
+  stage database (`make clock-report`), as scripts; not run on route-23.
 
 Open:
+- em_derated fails on route-23 in BIST: the sign-off's static solve puts 0.522 mA/um, 104.3% of the
+  derated limit, on one 0.3 um Metal1 VSS segment at (849.63, 218.94 um), a supply pin finger of
+  ``u_ahb_slave.wt_wdata[31]``. The solver ties each cell's supply pin to one node, so current runs
+  through the pin fingers (review finding R26); the check judges that solve, so the miss is listed.
+  Every other layer and cut is within its limit (Metal5 89.0%).
+- The integration note still gives route-19's figures; its renewal from route-23 is not finished.
+- No `--release` sign-off and no clean rebuild of route-23 have been run.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.
-- The bench's run time (81 s of runs in route-19's whole sign-off at commit 4c34f9f, 66 s at commit
-  bd48537 beside a layout run, against 40 s); a testbench change measured at 9% fewer instructions would not reach the bound
-  and is not applied (the bench's record).
+- The top 128 um of band U below ``u_ob0`` and ``u_ob1`` has no rows, since the floorplan removes
+  every row that reaches the keep-out's height across the whole width (specification, section
+  Strips and bands). Those macros' diodes therefore stand 128 um from their pins, and their address
+  gates read 201.1 to 211.5 in the stricter deck, within the 220 that may stand but over the 200
+  limit.
+- The bench's run time (53 s of runs in route-23's whole sign-off, against 40 s); a testbench
+  change measured at 9% fewer instructions would not reach the bound and is not applied (the
+  bench's record).
 - Mutants 15, 31, 93, 97, 104 and 107 survive and are answered by arguments, not by tests (the
   bench's record); those of 15, 93, 104 and 107 were written for the RTL of commit 7f35135.
 
 ## Targets
 
-The figures are those of run route-19's final database and its whole sign-off (commit 4c34f9f)
-where a row names route-19, and otherwise those of the run that the row names. Route-20's
-databases are identical to route-19's, and its release sign-off gives the same figures.
+The figures are those of run route-23's final database and its whole sign-off (flow and commit
+4e61ed3) where a row names route-23, and otherwise those of the run that the row names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.51 ns, setup at slow with 5% OCV | +0.093 ns at slow in func and bist (`u_operand_stage.byte_hot[37]` to `u_operand_stage.act[23]`); fast +2.876 ns | signoff slack, route-19 |
-| hold | at slow and fast | +0.048 ns at slow, +0.025 ns at fast | signoff slack, route-19 |
-| port skew | 0.5 ns of the mean (with macros) | 0.342 ns | signoff clocks, route-19 |
-| clock-pin slew | 150 ps at typical | 94.23 ps at worst, 0 of 8,377 pins over | signoff clocks, route-19 |
-| capacitance and slew | Liberty limits | within at every corner (worst 56.9 fF of 64 fF at `u_wt0` A_DOUT[0]; SRAM input slew 0.513 ns of 0.595 ns) | signoff electrical, route-19 |
-| timing at placement | -0.43 ns (5% of the period) | -0.21 ns in func and bist (place-6); +0.01 ns on main's floorplan with the flow's constraints (route-5a, commit cfcab30) | flow, stage 3_2_place |
-| cells | 62,000, twice the planned 31,000 | 45,916 buffers and ties aside | signoff size, route-19 |
-| frames per second | at least 20 | 22.35 (p3_pixel_cycles 365.03) | signoff bench, workload, route-19 |
-| halo recompute | at most 25% | 22.37% on quad (1, 0) of the workload's 96 x 64 frame, whose top windows are clipped (the 1280 x 720 frame is 23.0% by the specification's definition) | signoff bench, workload, route-19 |
-| die area | at most 5,070,000 um2 | 5,064,168 um2, the frozen outline of 2,756.64 x 1,837.08 um | signoff placement, route-19 |
+| core clock | 8.51 ns, setup at slow with 5% OCV | +0.101 ns at slow in func and bist (`u_tile_scheduler.cmd_level[0]` to `u_merge_unit.up_byte[7]`); fast +2.854 ns | signoff slack, route-23 |
+| hold | at slow and fast | +0.103 ns at slow, +0.022 ns at fast | signoff slack, route-23 |
+| port skew | 0.5 ns of the mean (with macros) | 0.254 ns | signoff clocks, route-23 |
+| clock-pin slew | 150 ps at typical | 103.40 ps at worst (`u_ts4.lat.rdata[45]`), 0 of 8,377 pins over | signoff clocks, route-23 |
+| capacitance and slew | Liberty limits | within at every corner (worst 57.42 fF of 64 fF at `u_ts5.conv` A_DOUT[3]; SRAM input slew 0.555 ns of 0.595 ns) | signoff electrical, route-23 |
+| timing at placement | -0.43 ns (5% of the period) | +0.02 ns with the flow's constraints | flow, stage 3_2_place, route-23 |
+| cells | 62,000, twice the planned 31,000 | 45,916 buffers and ties aside | signoff size, route-23 |
+| frames per second | at least 20 | 22.35 (p3_pixel_cycles 365.03) | signoff bench, workload, route-23 |
+| halo recompute | at most 25% | 22.37% on quad (1, 0) of the workload's 96 x 64 frame, whose top windows are clipped (the 1280 x 720 frame is 23.0% by the specification's definition) | signoff bench, workload, route-23 |
+| die area | at most 5,070,000 um2 | 5,064,168 um2, the frozen outline of 2,756.64 x 1,837.08 um | signoff placement, route-23 |
 | starting utilization | 52% | 52.0% | floorplan |
-| utilization once placed | 50% to 60% (the project's own band) | 59.2% of the core less the keep-out on the final database | floorplan check, route-19 |
+| utilization once placed | 50% to 60% (the project's own band) | 59.8% of the core less the keep-out on the final database | floorplan check, route-23 |
 | lane region density | at most 65% | 49.1% | placement, run place-5 |
-| static IR drop | 1.6% at peak power | 0.686% VDD, 0.682% VSS in BIST (peak, 138.48 mW); 0.532% VDD, 0.552% VSS in the workload (66.35 mW) | signoff ir, route-19 |
-| supply current | 50% of DCCURRENTDENSITY at 1.25x | 88.5% in BIST (Metal5, VDD at (848.1, 18.9 um); Metal1 83.3%) | em_derated, route-19 |
-| clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-19 |
-| BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-19 |
-| scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-19 |
-| coverage | 90% of lines and branches | passes (4 of 4 items) | signoff coverage, route-19 |
-| mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 28 of 30 caught, 16 of 20 in control | signoff mutants, route-19 |
-| DRC, LVS, antenna | none | route-19: no DRC marker (3 of 3 items, density not checked), LVS clean, no net over the antenna ratio | signoff drc, lvs, antenna |
-| bench run time | 40 s | 81 s, the sum of the runs' wall times beside the other sign-off jobs and a layout run (66 s at commit bd48537 beside one layout run) | signoff bench, route-19 |
+| static IR drop | 1.6% at peak power | 0.665% VDD, 0.670% VSS in BIST (peak, 139.58 mW); 0.583% and 0.556% in the workload (66.92 mW) | signoff ir, route-23 |
+| supply current | 50% of DCCURRENTDENSITY at 1.25x | fails: Metal1 104.3% on one VSS pin finger in BIST (listed); Metal5 89.0%, every cut within | em_derated, route-23 |
+| antenna ratio in the stream | 200, up to 220 in the stricter deck | 82 marks over 200, the highest 211.5 (address gates inside ``u_ob1``), none over 220 | antenna_strict, route-23 |
+| clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-23 |
+| BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-23 |
+| scan | 8 chains on clk within 10%, 1 on hclk | 994 or 995 flops on each clk chain (spread 0.1%), 137 on hclk, all flush on the final netlist | scan_shift, route-23 |
+| coverage | 90% of lines and branches | 97.5% of lines, 97.4% of branches | signoff coverage, route-23 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 caught, 16 of 20 in control | signoff mutants, route-23 |
+| DRC, LVS, antenna | none | route-23: no DRC marker (3 of 3 items, the kit's extra rules included, density not checked), LVS clean, no net over the antenna ratio | signoff drc, lvs, antenna |
+| bench run time | 40 s | 53 s, the sum of the runs' wall times beside the other sign-off jobs | signoff bench, route-23 |
 
 ## Building and testing
 
@@ -131,8 +140,12 @@ checks, `make power-report` writes the drop and current tables of both power run
 `make clock-report SKEW_DATABASE=...` reports clock insertion and port register spread of any
 stage database.
 
-A stage's result depends on its thread count. Route-20 ran `make place FPN_THREADS=8`, `make grt
-FPN_THREADS=4` and `make build/fpn/6_final.gds build/fpn/6_final.v FPN_THREADS=7` in turn, which reproduce route-19's databases exactly.
+A stage's result depends on its thread count. Route-23 ran `make place FPN_THREADS=8`, `make grt
+FPN_THREADS=4` and `make build/fpn/6_final.gds build/fpn/6_final.v FPN_THREADS=7` in turn (route-20
+reproduced route-19's databases exactly at the same counts). The last target includes the fourth
+ECO round, which needs the stricter antenna deck on the third round's stream (about 16 minutes),
+and the clock-pin stage. `make check-antenna-strict` runs that deck on the final stream, and `make
+check-antenna-strict-bad` shows it failing on small streams with a long wire on a gate.
 
 The build folder is build/, which may be a link to a cache outside the checkout.
 

@@ -134,7 +134,8 @@ DRC ran the kit's extra rules and found no marker; the largest, extra0, took 2,7
 runs took 53 s in all. Of the own checks, reset_x, scan_shift (994 or 995 flops on each clk chain,
 137 on hclk), bist_cycles (20,541 cycles, every macro passing), clock_trunk_width, the floorplan
 check (15 items) and antenna_strict (82 marks over 200, none over 220, 1,271 s at 2 threads
-beside the sign-off) pass. em_derated fails in BIST on one Metal1 segment: 0.522 mA/um against 0.5, 104.3%, on
-0.3 um of VSS at (849.63, 218.94 um), a supply pin finger of ``u_ahb_slave.wt_wdata[31]``, where
-the solver ties the cell's supply pin to one node (review finding R26). Metal5 reads 89.0% and
-every cut is within its limit. No ``--release`` run and no clean rebuild of route-23 were made.
+beside the sign-off) pass. peak_power passes. em_derated fails on short Metal1 VSS rail pieces at cell edges:
+0.522 mA/um against 0.5 (104.3%) on 0.3 um at (849.63, 218.94 um) beside
+``u_ahb_slave.wt_wdata[31]`` in BIST, and 110.9% on two pieces in the workload, the worst at
+(1977.88, 1013.04 um) under ``u_ts3.conv.rdata[26]``. The solve draws each cell's current at its
+pin centres (review finding R26). Metal5 reads 89.0% in BIST and every cut is within its limit. No ``--release`` run and no clean rebuild of route-23 were made.

@@ -18,8 +18,8 @@ Run route-23 lays the block out again with an antenna diode beside every SRAM in
 that an SRAM output drives, and its whole sign-off (`signoff run signoff/fpn.toml --record`, commit
 4e61ed3, 10 jobs, lock compared) ended SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels,
 faults and record (written, not compared) had nothing to judge. Every own check passes on it but
-em_derated, whose sign-off solve puts one Metal1 supply pin finger at 104.3% of the derated limit
-(listed in signoff/pending); antenna_strict passes. Release 1.0 (runs route-19 and route-20) passed
+em_derated, whose sign-off solves put short Metal1 rail pieces at up to 110.9% of the derated
+limit (listed in signoff/pending); antenna_strict and peak_power pass. Release 1.0 (runs route-19 and route-20) passed
 sign-off but has no such diodes, and a stricter form of the kit's antenna deck, which counts a diode
 or driver only from the layer that joins it, marks its kind of layout: on route-21, which shares its
 placement, it marked address gates inside ``u_ob0`` at up to 291.9 and standard-cell gates at up to
@@ -71,11 +71,12 @@ Closed:
   stage database (`make clock-report`), as scripts; not run on route-23.
 
 Open:
-- em_derated fails on route-23 in BIST: the sign-off's static solve puts 0.522 mA/um, 104.3% of the
-  derated limit, on one 0.3 um Metal1 VSS segment at (849.63, 218.94 um), a supply pin finger of
-  ``u_ahb_slave.wt_wdata[31]``. The solver ties each cell's supply pin to one node, so current runs
-  through the pin fingers (review finding R26); the check judges that solve, so the miss is listed.
-  Every other layer and cut is within its limit (Metal5 89.0%).
+- em_derated fails on route-23 in both power runs, on short Metal1 VSS rail pieces at cell edges:
+  104.3% of the derated limit (0.522 mA/um) on one 0.3 um segment at (849.63, 218.94 um) beside
+  ``u_ahb_slave.wt_wdata[31]`` in BIST, and 110.9% on two segments in the workload, the worst at
+  (1977.88, 1013.04 um) under ``u_ts3.conv.rdata[26]``. The sign-off's static solve draws each
+  cell's current at its pin centres (review finding R26), and the check judges that solve, so the
+  miss is listed. Every other layer and cut is within its limit (Metal5 89.0% in BIST).
 - The integration note still gives route-19's figures; its renewal from route-23 is not finished.
 - No `--release` sign-off and no clean rebuild of route-23 have been run.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
@@ -112,7 +113,7 @@ The figures are those of run route-23's final database and its whole sign-off (f
 | utilization once placed | 50% to 60% (the project's own band) | 59.8% of the core less the keep-out on the final database | floorplan check, route-23 |
 | lane region density | at most 65% | 49.1% | placement, run place-5 |
 | static IR drop | 1.6% at peak power | 0.665% VDD, 0.670% VSS in BIST (peak, 139.58 mW); 0.583% and 0.556% in the workload (66.92 mW) | signoff ir, route-23 |
-| supply current | 50% of DCCURRENTDENSITY at 1.25x | fails: Metal1 104.3% on one VSS pin finger in BIST (listed); Metal5 89.0%, every cut within | em_derated, route-23 |
+| supply current | 50% of DCCURRENTDENSITY at 1.25x | fails: Metal1 104.3% on one VSS rail piece in BIST and 110.9% on two in the workload (listed); Metal5 89.0%, every cut within | em_derated, route-23 |
 | antenna ratio in the stream | 200, up to 220 in the stricter deck | 82 marks over 200, the highest 211.5 (address gates inside ``u_ob1``), none over 220 | antenna_strict, route-23 |
 | clock trunks | twice minimum width and spacing | no narrower wire on clk, hclk or tck | clock_trunk_width, route-23 |
 | BIST | 40,000 cycles, passing on the final netlist | 20,541 cycles, every macro passing | bist_cycles, route-23 |

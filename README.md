@@ -19,7 +19,8 @@ that an SRAM output drives, and its whole sign-off (`signoff run signoff/fpn.tom
 4e61ed3, 10 jobs, lock compared) ended SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels,
 faults and record (written, not compared) had nothing to judge. Every own check passes on it but
 em_derated, whose sign-off solves put short Metal1 rail pieces at up to 110.9% of the derated
-limit (listed in signoff/pending); antenna_strict and peak_power pass. Release 1.0 (runs route-19 and route-20) passed
+limit (listed in signoff/pending), so the block is not signed off; antenna_strict and peak_power
+pass. Release 1.0 (runs route-19 and route-20) passed
 sign-off but has no such diodes, and a stricter form of the kit's antenna deck, which counts a diode
 or driver only from the layer that joins it, marks its kind of layout: on route-21, which shares its
 placement, it marked address gates inside ``u_ob0`` at up to 291.9 and standard-cell gates at up to
@@ -46,8 +47,9 @@ same files; a clean rebuild by make from a checkout has not been run.
 Closed:
 - Antenna protection of the SRAM pins and the stricter antenna check on the stream (route-23:
   antenna_strict passes, 82 marks over 200, none over 220; check_antennas passes).
-- Sign-off of route-23: SIGNOFF PASS in the whole run at commit 4e61ed3 (29 checks, DRC with the
-  kit's extra rules passing with no marker).
+- The sign-off command on route-23: SIGNOFF PASS in the whole run at commit 4e61ed3 (29 checks,
+  DRC with the kit's extra rules passing with no marker). The block is not signed off while
+  em_derated fails (Open).
 - Specification, interface, review, reference model and RTL (frozen at commit 3dc9b1c; changed
   since for two reasoned fixes and for the five mends of commit aa1770c).
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
@@ -65,10 +67,11 @@ Closed:
   MBIST_STATUS copy, empty frames, refusals, STATUS timing, clock ranges, the crossing constraints
   and the throughput figures' quad are stated as the repaired design behaves.
 - Views for chip integration: `make handoff` builds them from a final database and checks the
-  abstract, the keep-out and each timing model against the flat block (`make handoff` ran on route-23's final database; its results are read into the integration
-  note's renewal, which is not finished).
+  abstract, the keep-out and each timing model against the flat block (passes on route-23's final
+  database, 3 threads, as does `make handoff-check-bad`).
 - Power and drop report of both power runs (`make power-report`) and the clock arrival report of any
-  stage database (`make clock-report`), as scripts; not run on route-23.
+  stage database (`make clock-report`), both run on route-23.
+- The integration note gives route-23's figures.
 
 Open:
 - em_derated fails on route-23 in both power runs, on short Metal1 VSS rail pieces at cell edges:
@@ -77,7 +80,6 @@ Open:
   (1977.88, 1013.04 um) under ``u_ts3.conv.rdata[26]``. The sign-off's static solve draws each
   cell's current at its pin centres (review finding R26), and the check judges that solve, so the
   miss is listed. Every other layer and cut is within its limit (Metal5 89.0% in BIST).
-- The integration note still gives route-19's figures; its renewal from route-23 is not finished.
 - No `--release` sign-off and no clean rebuild of route-23 have been run.
 - The SRAM read paths close only by late clocks that the ECO gives the read registers; a planned
   late branch in the tree is not built.

@@ -55,8 +55,9 @@ Closed:
 - The testbench: all 17 sign-off bench items, with one test for each of the five defects, each
   seen to fail on the RTL before its mend (the bench's record); coverage and mutants pass (route-23
   sign-off: 28 of 30 mutants and 16 of 20 in control logic caught).
-- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit 322e81a,
-  924 s at 4 jobs and 4 threads; not yet run on the later commits).
+- CI (`.ci/run`, `make ci`) passes from a clean checkout with an empty HOME (commit cbcc4bd,
+  1,073 s at 4 jobs and 4 threads; the commits since change records, README and the integration
+  note only).
 - Routability: no edge over capacity after the first global route, and every detailed route of
   route-23, ECO rounds and the clock-pin stage included, ends with no marker.
 - Setup and hold at every mode and corner, electrical limits, port skew and clock-pin slew

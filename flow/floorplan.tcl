@@ -149,19 +149,38 @@ foreach layer [[$db getTech] getLayers] {
   }
 }
 
-# Rows stop at the macros, and none is left in the keep-out, beside strip M (between its halves
-# and in its end channels) or in a piece no wider than a gap: the gaps and the 69 um between u_ob1
-# and the keep-out. The channels and gaps of strip M carry only wires, and the grid's Metal4 need
-# not reach into the gaps. Global placement does not keep the soft blockages of the channels
-# free: in route-4's netlist it put 107 cells of the ingress writer into the west end channel,
-# whose wires then overflowed there.
+# Rows stop at the macros, and none is left beside strip M (between its halves and in its end
+# channels) or in a piece no wider than a gap: the gaps and the 69 um between u_ob1 and the
+# keep-out. The channels and gaps of strip M carry only wires, and the grid's Metal4 need not
+# reach into the gaps. Global placement does not keep the soft blockages of the channels free:
+# in route-4's netlist it put 107 cells of the ingress writer into the west end channel, whose
+# wires then overflowed there. A row that reaches into the keep-out ends 2 um west of it, as at
+# a macro, so that the top of band U keeps its rows up to the pin edges of strip N and the
+# diodes of those macros' inputs stand beside their pins (section Channels and routing of the
+# specification).
 cut_rows -halo_width_x 2 -halo_width_y 2
+set row_halo [ord::microns_to_dbu 2]
+set keepout_west [ord::microns_to_dbu [lindex $keepout_box 0]]
+set keepout_south [ord::microns_to_dbu [lindex $keepout_box 1]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $keepout_south && [$box xMax] > $keepout_west - $row_halo} {
+    set site [$row getSite]
+    lassign [$row getOrigin] row_x row_y
+    set sites [expr {($keepout_west - $row_halo - $row_x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+    }
+  }
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set south [ord::dbu_to_microns [$box yMin]]
   set north [ord::dbu_to_microns [$box yMax]]
-  if {($north > [lindex $keepout_box 1] && [ord::dbu_to_microns [$box xMax]] > [lindex $keepout_box 0]) ||
-      ($north > $strip_m_lower && $south < $band_u_bottom) ||
+  if {($north > $strip_m_lower && $south < $band_u_bottom) ||
       [ord::dbu_to_microns [$box dx]] <= $gap} {
     odb::dbRow_destroy $row
   }

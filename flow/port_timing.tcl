@@ -18,9 +18,9 @@ foreach corner {slow fast} {
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
 # when it is read (signoff's at_mean_arrival). read_stage reads it before any extraction and
-# sign-off after its own, so on route-24 the stages timed s_axis_tvalid to
-# u_ingress_writer.row[3] at +0.13 ns and sign-off at -0.012 ns. The SDC is read again here, on
-# the extracted routes, and the repair sees the port paths as sign-off times them.
+# sign-off after its own, so the earlier stages can count a port's budget from another register
+# than sign-off does. The SDC is read again here, on the extracted routes, and the repair sees
+# the port paths as sign-off times them.
 read_sdc $build/1_synth.sdc
 set report [open $build/reports/5_9_ports_repair.txt w]
 puts $report [format "before: setup at slow %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]

@@ -32,8 +32,8 @@ eco3_stream_INPUTS = flow/setup.tcl flow/stream_def.tcl $(FPN_BUILD)/5_5_eco.odb
 eco3_antenna_INPUTS = scripts/antenna_strict/run.sh scripts/antenna_strict/markers.py $(FPN_BUILD)/5_5_eco.gds
 eco4_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/antenna_marks.tcl flow/eco.tcl \
   $(FPN_BUILD)/5_5_eco.odb $(FPN_BUILD)/reports/5_5_eco_antenna_strict.txt
-clockpins_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/clock_pins.tcl $(FPN_BUILD)/5_6_eco.odb
-ports_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/port_timing.tcl $(FPN_BUILD)/5_7_clock.odb
+clockpins_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/macro_diodes.tcl flow/clock_pins.tcl $(FPN_BUILD)/5_6_eco.odb
+ports_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/macro_diodes.tcl flow/port_timing.tcl $(FPN_BUILD)/5_7_clock.odb
 final_INPUTS = $(BACKEND_COMMON) flow/macro_diodes.tcl flow/finish.tcl $(FPN_BUILD)/5_9_ports.odb
 STREAM_LEFS = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(SRAM_NAMES),$(SRAM_LEF_DIR)/$(sram).lef)

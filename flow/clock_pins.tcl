@@ -58,6 +58,10 @@ foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
 
+# a buffer in front of an SRAM pin leaves the pin's diode on its input net (macro_diodes.tcl)
+source flow/macro_diodes.tcl
+macro_diodes_follow_pins 5_7_clock
+
 # only new and resized cells move, and every net on them is routed again
 set locked {}
 foreach inst [$block getInsts] {

@@ -339,12 +339,15 @@ repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -verbose
 # Buffers that the repairs put in front of an SRAM input or behind an SRAM output take a diode
 # beside their pin, as the global route stage gave every such pin (macro_diodes.tcl).
 source flow/macro_diodes.tcl
-# With the other cells locked, a second diode for a pin whose first one stands beyond reach lands
-# no nearer (488 of them in route-23's first round), so here only nets with none take one.
+# With the other cells locked, a second diode for a gate whose first one stands beyond reach lands
+# no nearer (488 of them in route-23's first round), so here only nets with none take one. A macro
+# pin takes its own diode back, and a new one takes a free slot in its column.
 set reach $macro_diode_reach
 set macro_diode_reach 1e6
+set macro_diode_free_only 1
 set new_diodes [add_macro_diodes $to]
 set macro_diode_reach $reach
+set macro_diode_free_only 0
 
 # Each gate that the stricter antenna deck marked on the stream before this round gets a diode
 # beside each of its inputs. A mark inside a macro is named only, since its pin has its diode.

@@ -7,8 +7,8 @@
 # own wire up to 41% of the limit, some 100 um of route that reaches its driver only on a higher
 # layer is enough. Every input of a macro therefore gets an sg13g2_antennanp beside it, and so
 # does every gate that a macro output drives, since a new route moves such faults from net to net.
-# A pin counts as protected when a diode or a tie cell on its net stands within macro_diode_reach
-# of it, or of the nearest row for a macro pin.
+# A macro pin counts as protected by its own diode (below) or a tie cell on its net, and a gate
+# that a macro drives by a diode or a tie cell on its net within macro_diode_reach of it.
 
 set macro_diode_reach 15.0
 
@@ -25,20 +25,148 @@ proc macro_diode_master {} {
   return $master
 }
 
-# Before global placement the diode of each macro input is fixed in the rows nearest its pin edge,
-# in the order of the pins along it, since a legalizer that meets a pin edge already crowded with
-# cells pushed them 20 to 30 um aside. Where the pin edge faces no rows, as below strip N, the
-# nearest row serves.
-proc place_macro_input_diodes {tag} {
-  set block [ord::get_db_block]
-  set diode [macro_diode_master]
-  set width [$diode getWidth]
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+# The stricter antenna deck counts a diode only from the layer that joins it, and an SRAM gate
+# carries the macro's own Metal2 from the Metal2 step on, so a diode protects it at that step only
+# if it joins the pin on Metal1 or Metal2. Each macro input's diode therefore stands in the column
+# of the pin's Metal2 track, in the nearest row where that column is free of other diodes, so that
+# the track runs straight from the pin to the diode's pin A. Pins 0.51 um apart take their diodes
+# in turn from the rows nearest the pin edge. The diode is fixed, a property names the pin it
+# serves, and it stays on that pin's net whatever a repair puts in front of the pin
+# (macro_diodes_follow_pins).
+set macro_diode_owner fpn_macro_pin
+# 1 where the caller legalizes new cells among locked ones, so that a diode takes only a free slot
+set macro_diode_free_only 0
+# pin A of sg13g2_antennanp covers these offsets from the cell's west edge in R0 and MX, which
+# are the rows' orientations
+set macro_diode_track_offsets {0.48 0.96}
+# the column is searched in rows up to this far from the pin edge
+set macro_diode_column_depth 40.0
+
+# the x of the Metal2 track nearest a pin's centre, in DBU
+proc macro_pin_track {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set pitch [ord::microns_to_dbu 0.48]
+  expr {round(double($x) / $pitch) * $pitch}
+}
+
+# The boxes that a new diode may not overlap, by row and 20 um bin: diodes and fixed cells, or
+# every placed instance when free_only is set.
+proc macro_slot_index {free_only} {
+  set bin [ord::microns_to_dbu 20]
+  set index [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
       continue
     }
-    set box [$inst getBBox]
+    if {!$free_only && $status ni {LOCKED FIRM COVER}} {
+      continue
+    }
+    macro_slot_take index [$inst getBBox]
+  }
+  set ::macro_slot_index $index
+}
+
+proc macro_slot_take {index_name box} {
+  upvar $index_name index
+  set bin [ord::microns_to_dbu 20]
+  for {set b [expr {[$box xMin] / $bin}]} {$b <= ([$box xMax] - 1) / $bin} {incr b} {
+    dict lappend index "[$box yMin] $b" [list [$box xMin] [$box xMax]]
+  }
+}
+
+# The nearest slot {row x} in the column of a macro pin that no box of the index overlaps, or {}
+# if the column has none within macro_diode_column_depth of the pin edge.
+proc macro_pin_slot {inst iterm} {
+  set diode [macro_diode_master]
+  set width [$diode getWidth]
+  set bin [ord::microns_to_dbu 20]
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
+  set track [macro_pin_track $iterm]
+  set depth [ord::microns_to_dbu $::macro_diode_column_depth]
+  set candidates {}
+  foreach row [dict get [macro_side_rows $inst] [expr {$below ? "below" : "above"}]] {
+    set row_box [$row getBBox]
+    set distance [expr {$below ? [$box yMin] - [$row_box yMax] : [$row_box yMin] - [$box yMax]}]
+    if {$distance <= $depth} {
+      lappend candidates [list $distance $row]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set row_box [$row getBBox]
+    foreach offset $::macro_diode_track_offsets {
+      set slot [expr {$track - [ord::microns_to_dbu $offset]}]
+      if {$slot < [$row_box xMin] || $slot + $width > [$row_box xMax]} {
+        continue
+      }
+      set clear 1
+      for {set b [expr {$slot / $bin}]} {$clear && $b <= ($slot + $width - 1) / $bin} {incr b} {
+        set key "[$row_box yMin] $b"
+        if {![dict exists $::macro_slot_index $key]} {
+          continue
+        }
+        foreach span [dict get $::macro_slot_index $key] {
+          if {[lindex $span 0] < $slot + $width && [lindex $span 1] > $slot} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        return [list $row $slot]
+      }
+    }
+  }
+  return {}
+}
+
+# a fixed diode in a slot, named to the pin it serves
+proc macro_pin_diode {name row slot iterm} {
+  set block [ord::get_db_block]
+  set diode_inst [odb::dbInst_create $block [macro_diode_master] $name]
+  $diode_inst setOrient [$row getOrient]
+  $diode_inst setLocation $slot [lindex [$row getOrigin] 1]
+  $diode_inst setPlacementStatus LOCKED
+  [$diode_inst findITerm A] connect [$iterm getNet]
+  odb::dbStringProperty_create $diode_inst $::macro_diode_owner \
+    "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  macro_slot_take ::macro_slot_index [$diode_inst getBBox]
+  return $diode_inst
+}
+
+# the macro pin that a diode serves, or {} for another diode
+proc macro_diode_pin {diode_inst} {
+  set property [odb::dbStringProperty_find $diode_inst $::macro_diode_owner]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  lassign [$property getValue] macro_name pin_name
+  set macro [[ord::get_db_block] findInst $macro_name]
+  if {$macro eq "NULL"} {
+    error "diode [$diode_inst getName] serves a missing macro $macro_name"
+  }
+  set iterm [$macro findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "diode [$diode_inst getName] serves a missing pin $macro_name/$pin_name"
+  }
+  return $iterm
+}
+
+# Before global placement each macro input but the clock pins gets its diode in its column.
+proc place_macro_input_diodes {tag} {
+  set block [ord::get_db_block]
+  set added {}
+  macro_slot_index 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -50,58 +178,71 @@ proc place_macro_input_diodes {tag} {
       if {[string match *_CLK [[$iterm getMTerm] getName]]} {
         continue
       }
-      set tied 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [macro_pin_protector [[$other getInst] getMaster]]} {
-          set tied 1
-        }
-      }
-      if {$tied} {
+      if {[macro_pin_tied $iterm]} {
         continue
       }
-      lassign [$iterm getAvgXY] found x y
-      lappend pins [list $x $y $iterm]
+      lappend pins [list [macro_pin_track $iterm] $iterm]
     }
-    set next_free [dict create]
-    set rows [macro_side_rows $inst]
     foreach pin [lsort -integer -index 0 $pins] {
-      lassign $pin x y iterm
-      set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
-      set target [expr {$x - $width / 2}]
-      set best {}
-      foreach row [dict get $rows [expr {$below ? "below" : "above"}]] {
-        set row_box [$row getBBox]
-        set site [[$row getSite] getWidth]
-        set row_x [lindex [$row getOrigin] 0]
-        set slot [expr {$row_x + (($target - $row_x + $site / 2) / $site) * $site}]
-        set name [$row getName]
-        if {[dict exists $next_free $name]} {
-          set slot [expr {max($slot, [dict get $next_free $name])}]
-        }
-        if {$slot < [$row_box xMin] || $slot + $width > [$row_box xMax]} {
-          continue
-        }
-        set row_y [expr {$below ? [$row_box yMax] : [$row_box yMin]}]
-        set cost [expr {abs($slot - $target) + abs($row_y - $y)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $row $slot]
-        }
+      set iterm [lindex $pin 1]
+      set slot [macro_pin_slot $inst $iterm]
+      if {$slot eq ""} {
+        error "no free slot in the column of [$inst getName]/[[$iterm getMTerm] getName]"
       }
-      if {$best eq ""} {
-        error "no row for the diode of [$inst getName]/[[$iterm getMTerm] getName]"
-      }
-      lassign $best cost row slot
-      set diode_inst [odb::dbInst_create $block $diode macro_diode_${tag}_[llength $added]]
-      $diode_inst setOrient [$row getOrient]
-      $diode_inst setLocation $slot [lindex [$row getOrigin] 1]
-      $diode_inst setPlacementStatus LOCKED
-      [$diode_inst findITerm A] connect [$iterm getNet]
-      dict set next_free [$row getName] [expr {$slot + $width}]
-      lappend added $diode_inst
+      lappend added [macro_pin_diode macro_diode_${tag}_[llength $added] {*}$slot $iterm]
     }
   }
-  puts "macro input diodes at $tag: [llength $added] fixed beside their pins"
+  puts "macro input diodes at $tag: [llength $added] fixed in their pins' columns"
   return $added
+}
+
+# A repair that puts a buffer in front of a macro pin can leave the pin's diode on the buffer's
+# input net. Each diode that serves a pin goes back to that pin's net. Returns the diodes moved.
+proc macro_diodes_follow_pins {tag} {
+  set moved {}
+  foreach diode_inst [[ord::get_db_block] getInsts] {
+    if {[$diode_inst getMaster] ne [macro_diode_master]} {
+      continue
+    }
+    set iterm [macro_diode_pin $diode_inst]
+    if {$iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin_a [$diode_inst findITerm A]
+    if {$net eq "NULL"} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] lost its net"
+    }
+    if {[$pin_a getNet] ne $net} {
+      $pin_a disconnect
+      $pin_a connect $net
+      lappend moved $diode_inst
+    }
+  }
+  puts "macro diodes at $tag: [llength $moved] moved back to their pins' nets"
+  return $moved
+}
+
+# 1 if a tie cell drives the pin's net
+proc macro_pin_tied {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    set master [[$other getInst] getMaster]
+    if {[$other isOutputSignal] && [$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the diode that serves a macro pin and stands on its net, or {}
+proc macro_pin_own_diode {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[$inst getMaster] eq [macro_diode_master] && [macro_diode_pin $inst] eq $iterm} {
+      return $inst
+    }
+  }
+  return {}
 }
 
 # rows within 200 um of each long edge of a macro, by side
@@ -208,17 +349,32 @@ proc add_macro_diodes {tag} {
   set height [$diode getHeight]
   set reach [ord::microns_to_dbu $::macro_diode_reach]
   set added {}
+  macro_diodes_follow_pins $tag
+  macro_slot_index $::macro_diode_free_only
   set gates [macro_diode_gates]
   foreach gate $gates {
     lassign $gate iterm box allowance
     set net [$iterm getNet]
+    if {$box ne "" && ([macro_pin_own_diode $iterm] ne "" || [macro_pin_tied $iterm])} {
+      continue
+    }
     set distance [macro_diode_distance $iterm $allowance]
-    if {$distance >= 0 && $distance <= $reach} {
+    if {$box eq "" && $distance >= 0 && $distance <= $reach} {
       continue
     }
     if {[$net isDoNotTouch]} {
       puts "macro diode: [$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is a drawn trunk, left alone"
       continue
+    }
+    # a macro pin takes a diode of its own in its column, over movable cells, which the
+    # legalizer then moves, or in a free slot where the caller keeps the other cells in place
+    if {$box ne ""} {
+      set slot [macro_pin_slot [$iterm getInst] $iterm]
+      if {$slot ne ""} {
+        lappend added [macro_pin_diode macro_diode_${tag}_[llength $added] {*}$slot $iterm]
+        continue
+      }
+      puts "macro diode: no slot in the column of [[$iterm getInst] getName]/[[$iterm getMTerm] getName], left to the legalizer"
     }
     lassign [$iterm getAvgXY] found x y
     set diode_x [expr {$x - $width / 2}]
@@ -239,22 +395,39 @@ proc add_macro_diodes {tag} {
   return $added
 }
 
-# Writes how far each gate pin stands from its nearest diode after legalization, and returns the
-# number of pins with no diode on their net.
+# Writes, for each macro pin, whether its own diode stands on its net, and for each gate that a
+# macro drives how far its nearest diode stands; returns the number of pins with no diode on
+# their net.
 proc report_macro_diodes {stage} {
   set reach [ord::microns_to_dbu $::macro_diode_reach]
   set gates [macro_diode_gates]
   set far {}
   set bare {}
+  set unowned {}
+  set own 0
   set worst 0
   foreach gate $gates {
     lassign $gate iterm box allowance
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$box ne ""} {
+      set diode_inst [macro_pin_own_diode $iterm]
+      if {$diode_inst ne ""} {
+        incr own
+        continue
+      }
+      if {[macro_pin_tied $iterm]} {
+        continue
+      }
+    }
     set distance [macro_diode_distance $iterm $allowance]
     if {$distance < 0} {
       if {![[$iterm getNet] isDoNotTouch]} {
         lappend bare $name
       }
+      continue
+    }
+    if {$box ne ""} {
+      lappend unowned [format "%s %.2f um" $name [ord::dbu_to_microns $distance]]
       continue
     }
     set worst [expr {max($worst, $distance)}]
@@ -263,8 +436,11 @@ proc report_macro_diodes {stage} {
     }
   }
   set stream [open $::build/reports/${stage}_macro_diodes.txt w]
-  puts $stream [format "gate pins %d; with no diode on the net %d; diode beyond %.1f um %d; farthest %.2f um (beyond a macro's rowless margin)" \
-    [llength $gates] [llength $bare] $::macro_diode_reach [llength $far] [ord::dbu_to_microns $worst]]
+  puts $stream [format "gate pins %d; macro pins with their own diode in their column %d, with another diode %d; with no diode on the net %d; driven gates with a diode beyond %.1f um %d, farthest %.2f um" \
+    [llength $gates] $own [llength $unowned] [llength $bare] $::macro_diode_reach [llength $far] [ord::dbu_to_microns $worst]]
+  foreach line $unowned {
+    puts $stream "macro pin without its own diode: $line"
+  }
   foreach line $far {
     puts $stream "beyond reach: $line"
   }

@@ -41,6 +41,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
 puts $report [format "after repair: setup at slow %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+# a buffer in front of an SRAM pin leaves the pin's diode on its input net (macro_diodes.tcl)
+source flow/macro_diodes.tcl
+macro_diodes_follow_pins 5_9_ports
 # only new and resized cells move, and every net on them is routed again
 set locked {}
 foreach inst [$block getInsts] {

@@ -24,7 +24,7 @@ gds: $(FPN_BUILD)/6_final.gds
 BACKEND_COMMON = $(STAGE_COMMON) flow/stage_report.tcl flow/layer_rc.tcl
 cts_INPUTS = $(BACKEND_COMMON) flow/cts.tcl flow/strip_sides.tcl $(FPN_BUILD)/3_2_place.odb
 grt_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/clock_trunks.tcl flow/macro_diodes.tcl flow/global_route.tcl $(FPN_BUILD)/4_1_cts.odb
-route_INPUTS = $(BACKEND_COMMON) flow/route.tcl $(FPN_BUILD)/5_1_grt.odb
+route_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/route.tcl $(FPN_BUILD)/5_1_grt.odb
 eco_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_2_route.odb
 eco2_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_3_eco.odb
 eco3_INPUTS = $(BACKEND_COMMON) flow/route_capacity.tcl flow/strip_sides.tcl flow/macro_diodes.tcl flow/eco.tcl $(FPN_BUILD)/5_4_eco.odb

@@ -49,46 +49,6 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [instance_state $inst]
 }
 
-# Global placement can leave cells under the Metal2 leg of a drawn clock trunk, whose pins the
-# detailed router then reaches only through the trunk's obstruction (shorts with hclk in the
-# east end channel of strip S). Such cells move east of the leg, and a placement blockage over
-# the leg keeps every later legalization off it.
-set metal2 [[ord::get_db_tech] findLayer Metal2]
-set trunk_margin [ord::microns_to_dbu 0.6]
-set site_width [ord::microns_to_dbu 0.48]
-set trunk_moved {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne $metal2 || ([$box getDX] > [ord::microns_to_dbu 1] && [$box getDY] > [ord::microns_to_dbu 1])} {
-    continue
-  }
-  set low_x [expr {[$box xMin] - $trunk_margin}]
-  set high_x [expr {[$box xMax] + $trunk_margin}]
-  set region [lmap value [list $low_x [$box yMin] $high_x [$box yMax]] {ord::dbu_to_microns $value}]
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set other [$blockage getBBox]
-    if {[$other xMin] == $low_x && [$other xMax] == $high_x && [$other yMin] == [$box yMin]} {
-      set covered 1
-    }
-  }
-  if {!$covered} {
-    create_blockage -region $region
-  }
-  foreach inst [$block getInsts] {
-    set cell [$inst getBBox]
-    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM FIXED COVER}} {
-      continue
-    }
-    if {[$cell xMin] < $high_x && [$cell xMax] > $low_x && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {(($high_x + $site_width - 1) / $site_width) * $site_width}] [$cell yMin]
-      lappend trunk_moved $inst
-    }
-  }
-}
-puts "cells moved from under the clock trunks: [llength $trunk_moved]"
-
 # Each incremental route reroutes only the nets that changed. While the first global route left
 # edges over capacity, every such route went back over them (in route-6's global route stage one
 # antenna repair of five iterations took over 90 minutes), and incremental routes here stopped
@@ -411,9 +371,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-}
-foreach inst $trunk_moved {
-  $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $locked {

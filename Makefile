@@ -37,9 +37,10 @@ coverage:
 early: build/fpn/3_1_gpl.odb
 	$(SIGNOFF) run signoff/fpn.toml --early build/fpn/3_1_gpl.odb -j $(JOBS) --out build/signoff-ci-early
 
-floorplan-check: build/fpn/3_1_gpl.odb
-	FLOORPLAN_DB=build/fpn/3_1_gpl.odb openroad -exit -no_init scripts/check_floorplan.tcl
-	bash tests/floorplan/keepout_fails.sh build/fpn/3_1_gpl.odb
+# global placement leaves some cells over the keep-out's blockage until they are legalized
+floorplan-check: build/fpn/3_2_place.odb
+	FLOORPLAN_DB=build/fpn/3_2_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	bash tests/floorplan/keepout_fails.sh build/fpn/3_2_place.odb
 
 ci: bench macro-models coverage mutants flow-ci early floorplan-check
 

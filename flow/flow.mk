@@ -27,7 +27,7 @@ scan: $(FPN_BUILD)/2_2_scan.odb
 pdn: $(FPN_BUILD)/2_3_pdn.odb
 gpl: $(FPN_BUILD)/3_1_gpl.odb
 place: $(FPN_BUILD)/3_2_place.odb
-flow-ci: gpl
+flow-ci: place
 
 # stage inputs
 SYNTH_INPUTS = flow/config.mk $(FPN_RTL_LIST) $(shell grep -v '^\#' $(FPN_RTL_LIST) 2>/dev/null) $(FPN_SDC)

@@ -1,6 +1,6 @@
 #!/bin/bash
 set -u
-database=${1:-build/fpn/3_1_gpl.odb}
+database=${1:-build/fpn/3_2_place.odb}
 work=build/floorplan-test
 mkdir -p $work
 

@@ -117,8 +117,9 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It runs the testbench and the mutants through `signoff`, the SRAM models' test of their BIST
-enable rule (`make macro-models`), the flow through global placement, an
-early sign-off run on the placed database and the floorplan check. `make place` builds the
+enable rule (`make macro-models`), the flow through detailed placement, an early sign-off run
+on the global placement and the floorplan check on the detailed placement, whose legalization
+takes the last cells off the keep-out's blockage. `make place` builds the
 database through detailed placement, `make gds` through the stream, and `make signoff` rebuilds
 everything from a clean checkout and runs the full sign-off with the project's own checks.
 `make handoff` builds the views for chip integration from the final database under

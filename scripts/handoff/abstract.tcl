@@ -15,16 +15,18 @@ foreach obstruction [$block getObstructions] {
 }
 write_abstract_lef -bloat_occupied_layers $views/fpn.lef
 
-# the keep-out is the floorplan's one hard placement blockage
+# the keep-out is the hard placement blockage in the die's northeast corner; the others cover
+# the Metal2 legs of the clock trunks
+set die [$block getDieArea]
 set keepout {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
     lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 if {[llength $keepout] != 1} {
-  error "expected one hard placement blockage for the keep-out, found [llength $keepout]"
+  error "expected one hard placement blockage in the northeast corner for the keep-out, found [llength $keepout]"
 }
 
 # pins on each layer, widened by the layer's pitch so that the chip's router can reach them

@@ -341,11 +341,11 @@ physical flow by their run record.
        deck marked address gates inside ``u_ob0`` at up to 291.9 and standard-cell gates at up to
        583.1 that check_antennas passed.
      - serious
-     - Every SRAM input has an sg13g2_antennanp in the nearest row beside its pin and every gate
-       that an SRAM output drives has one beside it. The stricter deck runs on the third ECO
-       round's stream, and a fourth round gives a diode to each input of every cell it marks.
-       An SRAM gate whose own Metal2 inside the macro is over the limit is protected only by a
-       diode joined on Metal2; across the rowless top of band U the router may join the diodes
-       through Metal3, and no fix is in place for that.
-     - antenna_strict on route-23's final stream (82 marks over 200, none over 220); on route-24's
-       it fails at one gate pair of ``u_ob0`` at 237.3 (listed as a miss)
+     - Every SRAM input but a tied one has an sg13g2_antennanp of its own, fixed in the column of
+       the pin's Metal2 track in the nearest row where that column is free, so that the track
+       joins it to the pin below Metal3. Each stage that repairs timing puts it back on the pin's
+       net. Band U keeps its rows up to the pin edges of strip N. Every gate that an SRAM output
+       drives has a diode beside it. The stricter deck runs on the third ECO round's stream, and
+       a fourth round gives a diode to each input of every cell it marks.
+     - antenna_strict on route-25's final stream (no mark over 200; route-24's failed at 237.3 on
+       a gate of ``u_ob0``)

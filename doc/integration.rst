@@ -8,11 +8,10 @@ TopMetal2 above it belongs to the chip. The logical rules for the surrounding lo
 interface specification, section Integration rules. This note gives what the top level needs to
 place, power, clock, reset and test the block.
 
-The figures come from run route-24, the final database of commit ab89b1f with its sign-off outputs
-and its own checks, unless another run is named. Its whole sign-off ended SIGNOFF PASS, and the own
-check ``em_derated`` passes in both power runs. The own check ``antenna_strict`` fails on the final
-stream (section Not checked), so the block is not signed off, and no release sign-off was run.
-Section Not checked lists what is open.
+The figures come from run route-25, the final database with its release sign-off at commit 402bdb7
+and its own checks, unless another run is named. The release sign-off ended SIGNOFF PASS, and every
+own check passes. ``antenna_strict`` finds no marker on the final stream, and ``em_derated`` passes
+in both power runs. Section Not checked lists what is open.
 
 Views
 =====
@@ -67,8 +66,8 @@ logic cells and SRAM macros              yes               yes
 tie cells (``sg13g2_tiehi``, 1,932,      yes               yes
 ``sg13g2_tielo``, 262)
 antenna diodes (``sg13g2_antennanp``,    yes               yes
-4,906)
-fillers (``sg13g2_fill_*``, 129,802)     no                yes
+3,812)
+fillers (``sg13g2_fill_*``, 154,438)     no                yes
 supply nets ``VDD``, ``VSS``             no                yes
 =======================================  ================  ===========================
 
@@ -95,10 +94,10 @@ Checks
 ``make handoff`` fails when a view does not match the design:
 
 * The abstract is read back and compared with the ports of ``fpn.v``: every port has exactly one
-  pin on the side that the specification gives (route-24: 122 west, 69 east, 93 south, none north),
+  pin on the side that the specification gives (route-25: 122 west, 69 east, 93 south, none north),
   each supply has three north and two south pins on TopMetal1, each holding one of the sign-off's
   power sources, no obstruction or pin lies in the keep-out, no obstruction covers a pin, Metal1
-  to TopMetal1 are obstructed over at least 99% of the outline less the keep-out (route-24: 100%,
+  to TopMetal1 are obstructed over at least 99% of the outline less the keep-out (route-25: 100%,
   and 99.94% on TopMetal1 because of the supply pins), and TopMetal2 is free.
 * The stream is searched for shapes in the keep-out on every layer but the placement boundary.
 * Each timing model is compared with the flat netlist (next section).
@@ -132,19 +131,19 @@ The chip reads the model of the corner it times and drives ``clk``, ``hclk`` and
 block's pins. The arcs count from the clock edge at the pin, whereas the block's own budgets count
 from the mean clock arrival at its registers. The tree's insertion delay therefore appears as a hold
 requirement at the inputs. With the clock edge at the pin and a minimum input delay of 0 ns, the
-hold slack at slow is -1.16 ns at ``s_axis_tdata[0]``, -1.20 ns at ``m_axis_tready`` and -0.21 ns
-at ``jtag_tdi``, while ``ahb_haddr[2]`` keeps +0.08 ns. The chip's tree must reach the block's
-clock pins earlier by the insertion delay, so that it balances the block's registers and not its
-pins, or the chip must delay its data by the same amount.
+flat block's hold slack at slow on route-25 is -1.41 ns at ``s_axis_tdata[0]``, -1.52 ns at
+``m_axis_tready``, -0.15 ns at ``ahb_haddr[2]`` and -0.14 ns at ``jtag_tdi``. The chip's tree must
+reach the block's clock pins earlier by the insertion delay, so that it balances the block's
+registers and not its pins, or the chip must delay its data by the same amount.
 
 Limits
 ------
 
 * On-chip variation is set aside when the model is written. A 5% derate applied at the top scales
   a clock-to-output arc like the flat paths, but a setup or hold check is a single value, so the
-  model reads up to 0.30 ns more setup slack and up to 0.21 ns more hold slack than the flat block
-  at slow (table below). The block's ports must be signed off with the flat netlist, its SPEF and
-  the chip's constraints, or the chip must add that margin at the ports.
+  model reads up to 0.35 ns more setup slack and up to 0.21 ns more hold slack than the flat block
+  at slow on route-25 (table below). The block's ports must be signed off with the flat netlist,
+  its SPEF and the chip's constraints, or the chip must add that margin at the ports.
 * The checks do not depend on the slew at the data or clock pin, and the output arcs depend on the
   load only.
 * Each arc comes from the latest path of its port at the corner.
@@ -162,10 +161,10 @@ constraints with every port budget counted from the clock edge at the block's pi
 same port paths, first with the constraints' 5% OCV and then without derating. The comparison
 fails if a path is missing in either session.
 
-The figures below are from run route-24 (the final database of commit ab89b1f). Inputs give the
-setup and hold slack of the worst path from the port, and outputs give the latest and earliest
-arrival at the port, in ns. A positive setup or hold difference means the model is optimistic. A
-negative arrival difference means the model shows the output earlier.
+The figures below are from run route-25 (the final database with its release sign-off at commit
+402bdb7). Inputs give the setup and hold slack of the worst path from the port, and outputs give
+the latest and earliest arrival at the port, in ns. A positive setup or hold difference means the
+model is optimistic. A negative arrival difference means the model shows the output earlier.
 
 .. list-table::
    :header-rows: 2
@@ -191,133 +190,133 @@ negative arrival difference means the model shows the output earlier.
      - model - flat, OCV
    * - ``s_axis_tdata[0]`` (clk)
      - setup slack
-     - 5.451
-     - -0.023
-     - +0.184
-     - -0.006
-     - +0.123
+     - 5.941
+     - -0.026
+     - +0.168
+     - -0.008
+     - +0.116
      - +0.002
-     - +0.088
+     - +0.086
    * -
      - hold slack
-     - -1.163
-     - +0.027
-     - +0.209
-     - +0.008
-     - +0.124
-     - -0.001
-     - +0.077
+     - -1.414
+     - +0.026
+     - +0.212
+     - +0.007
+     - +0.125
+     - -0.002
+     - +0.079
    * - ``m_axis_tready`` (clk)
      - setup slack
-     - 3.628
-     - -0.019
-     - +0.238
-     - -0.005
-     - +0.159
-     - +0.002
-     - +0.112
+     - 3.077
+     - -0.021
+     - +0.263
+     - -0.006
+     - +0.170
+     - +0.001
+     - +0.116
    * -
      - hold slack
-     - -1.204
-     - +0.011
-     - +0.170
-     - +0.000
-     - +0.101
+     - -1.523
+     - +0.014
+     - +0.169
+     - +0.002
+     - +0.098
      - -0.004
-     - +0.063
+     - +0.070
    * - ``dma_valid`` (clk)
      - latest arrival
-     - 4.678
-     - -0.043
-     - -0.045
-     - -0.018
-     - -0.019
-     - -0.004
-     - -0.005
-   * -
-     - earliest arrival
-     - 4.413
+     - 3.939
      - -0.042
-     - -0.041
-     - -0.018
+     - -0.045
      - -0.017
-     - -0.004
-     - -0.005
-   * - ``m_axis_tdata[0]`` (clk)
-     - latest arrival
-     - 3.111
-     - -0.042
-     - -0.045
      - -0.018
-     - -0.019
      - -0.005
      - -0.005
    * -
      - earliest arrival
-     - 3.057
+     - 3.764
      - -0.042
      - -0.040
      - -0.018
+     - -0.016
+     - -0.005
+     - -0.004
+   * - ``m_axis_tdata[0]`` (clk)
+     - latest arrival
+     - 3.159
+     - -0.042
+     - -0.044
+     - -0.018
+     - -0.018
+     - -0.005
+     - -0.005
+   * -
+     - earliest arrival
+     - 3.106
+     - -0.042
+     - -0.040
+     - -0.017
      - -0.017
      - -0.005
      - -0.004
    * - ``ahb_haddr[2]`` (hclk)
      - setup slack
-     - 3.617
-     - -0.025
-     - +0.296
-     - -0.007
-     - +0.185
-     - +0.000
-     - +0.121
+     - 2.709
+     - -0.026
+     - +0.346
+     - -0.008
+     - +0.213
+     - +0.001
+     - +0.135
    * -
      - hold slack
-     - 0.079
-     - +0.018
-     - +0.108
-     - +0.005
-     - +0.062
+     - -0.146
+     - +0.021
+     - +0.105
+     - +0.004
+     - +0.057
      - -0.003
-     - +0.036
+     - +0.032
    * - ``ahb_hrdata[0]`` (hclk)
      - latest arrival
-     - 2.415
-     - -0.041
+     - 1.706
      - -0.043
-     - -0.019
+     - -0.045
+     - -0.018
      - -0.019
      - -0.006
      - -0.006
    * -
      - earliest arrival
-     - 2.242
+     - 1.660
+     - -0.043
      - -0.041
-     - -0.039
      - -0.018
-     - -0.017
-     - -0.006
+     - -0.016
+     - -0.005
      - -0.005
    * - ``jtag_tdi`` (tck)
      - setup slack
-     - 46.582
-     - -0.016
-     - +0.081
-     - -0.003
-     - +0.055
+     - 46.630
+     - -0.017
+     - +0.068
+     - -0.004
+     - +0.047
      - +0.003
-     - +0.040
+     - +0.036
    * -
      - hold slack
-     - -0.206
-     - +0.022
-     - +0.099
+     - -0.136
+     - +0.021
+     - +0.088
      - +0.007
-     - +0.053
+     - +0.048
      - +0.000
-     - +0.030
+     - +0.025
    * - ``jtag_tdo`` (tck, falling)
      - latest arrival
-     - 51.504
+     - 51.867
      - -0.031
      - -0.033
      - -0.012
@@ -326,17 +325,17 @@ negative arrival difference means the model shows the output earlier.
      - -0.004
    * -
      - earliest arrival
-     - 51.431
-     - -0.031
-     - -0.030
-     - -0.013
+     - 51.724
+     - -0.032
+     - -0.029
+     - -0.012
      - -0.012
      - -0.004
      - -0.004
 
 The flat column is without derating. Without derating the model agrees with the flat block within
-0.043 ns at every corner. The outputs arrive up to 0.043 ns earlier in the model at slow, and the
-cause of that difference has not been traced.
+0.043 ns at every corner. The outputs arrive 0.031 to 0.043 ns earlier in the model at slow, and
+the cause of that difference has not been traced.
 
 Outline and keep-out
 ====================
@@ -344,7 +343,7 @@ Outline and keep-out
 Core and die are the frozen outline, 2,756.64 x 1,837.08 um with the origin at the southwest
 corner. The keep-out is a 344.64 um square at the northeast corner, x 2,412.00 to 2,756.64 um and
 y 1,492.44 to 1,837.08 um, one eighth of the width rounded up to whole 0.48 um sites. It holds the
-chip's temperature and process monitor. Route-24's final database has no cell, supply shape or
+chip's temperature and process monitor. Route-25's final database has no cell, supply shape or
 signal wire inside it and carries routing obstructions there on every layer from Metal1 to
 TopMetal2. The block's signals route on Metal2 to TopMetal1, and its supply grid ends on
 TopMetal1.
@@ -471,19 +470,19 @@ the keep-out and two on the south edge. The chip's TopMetal2 taps land on them, 
 no current through any other point. Each pin is a TopMetal1 rectangle 21 um wide and 10 um deep at
 the die edge, and the VSS pin stands 2 um west of the VDD pin of its pair. The currents are those
 of the sign-off's static drop analysis, summed over the solver's segments that leave each pin, for
-both power runs of route-24. They are estimates (section Runs and rails).
+both power runs of route-25. They are estimates (section Runs and rails).
 
 ==========  =================  =================  ===========  ===========  ===========  ===========
 edge        VSS pin, x (um)    VDD pin, x (um)    BIST VDD     BIST VSS     workload     workload
                                                   (mA)         (mA)         VDD (mA)     VSS (mA)
 ==========  =================  =================  ===========  ===========  ===========  ===========
-north       254.88 to 275.88   277.88 to 298.88   17.63        18.09        6.67         6.78
-south       806.64 to 827.64   829.64 to 850.64   32.71        32.68        13.70        13.79
-north       1,358.40 to        1,381.40 to        15.41        16.55        8.36         9.01
+north       254.88 to 275.88   277.88 to 298.88   17.88        18.31        6.78         6.87
+south       806.64 to 827.64   829.64 to 850.64   31.76        31.78        12.85        12.97
+north       1,358.40 to        1,381.40 to        16.15        17.32        9.16         9.85
             1,379.40           1,402.40
-north       1,907.88 to        1,930.88 to        18.58        17.85        11.88        11.39
+north       1,907.88 to        1,930.88 to        19.40        18.68        12.95        12.42
             1,928.88           1,951.88
-south       2,459.64 to        2,482.64 to        31.84        30.98        15.08        14.73
+south       2,459.64 to        2,482.64 to        31.36        30.46        14.60        14.22
             2,480.64           2,503.64
 ==========  =================  =================  ===========  ===========  ===========  ===========
 
@@ -503,29 +502,27 @@ Liberty, so every figure below is an estimate.
 quantity                                       memory BIST (peak)        workload, P3 pointwise
 =============================================  ========================  ========================
 testbench window (ns)                          97,002 to 227,971         6,328,969 to 6,361,648
-total power                                    139.39 mW                 66.84 mW
-macros                                         85.30 mW                  1.39 mW
-clock network                                  23.79 mW                  23.82 mW
-registers                                      24.48 mW                  26.37 mW
-combinational logic                            5.81 mW                   15.26 mW
+total power                                    139.86 mW                 67.61 mW
+macros                                         85.26 mW                  1.39 mW
+clock network                                  25.23 mW                  25.26 mW
+registers                                      24.53 mW                  26.34 mW
+combinational logic                            4.83 mW                   14.62 mW
 leakage, included above                        0.02 mW                   0.02 mW
-current of each rail                           116.2 mA                  55.7 mA
-static drop of VDD                             0.609% (7.31 mV)          0.443% (5.31 mV)
-static drop of VSS                             0.606% (7.28 mV)          0.449% (5.39 mV)
+current of each rail                           116.5 mA                  56.3 mA
+static drop of VDD                             0.592% (7.10 mV)          0.462% (5.54 mV)
+static drop of VSS                             0.601% (7.21 mV)          0.460% (5.52 mV)
 =============================================  ========================  ========================
 
 The drops are computed with ideal supplies at the five pins of each rail, so the chip's own drop to
 its taps adds to them. The specification gives the block the whole limit of 1.6% at peak power (2%
-at 1.25 times), which the VDD drop in BIST meets with 0.99 points (11.9 mV) to spare. At 1.25 times
+at 1.25 times), which the VSS drop in BIST meets with 1.00 points (12.0 mV) to spare. At 1.25 times
 the current every supply wire and via must stay within half of the technology LEF's DC current
-density. The ``em_derated`` check finds every layer and cut of route-24 within that limit in both
-runs. In BIST the worst is a Metal5 segment of VDD at 87.0% of the limit, with Metal1 at 83.5%,
-TopMetal1 at 22.1% and TopVia1 at 14.1%. In the workload run the worst is a Metal1 rail segment of
-VDD at 85.9%. The solver ties the rectangles of each cell's supply pin to one node, which lets the
-Metal1 rails conduct sideways better than their metal. Solved again with each supply pin cut to the
-rectangle that spans its cell (``make power-report``), the worst Metal1 rail segment falls from
-83.5% to 37.0% of the limit in BIST and from 85.9% to 39.2% in the workload run, and the drop at
-1.25 times in BIST rises from 9.13 to 9.93 mV on VDD and from 9.10 to 10.16 mV on VSS.
+density. The ``em_derated`` check finds every layer and cut of route-25 within that limit in both
+runs. In BIST the worst is a Metal1 segment of VDD at 90.1% of the limit, with Metal5 at 84.7%,
+TopMetal1 at 21.5% and TopVia1 at 14.0%. In the workload run the worst is a Metal1 segment of VDD
+at 93.2%. The solver ties the rectangles of each cell's supply pin to one node, which lets the
+Metal1 rails conduct sideways better than their metal. The solve with each supply pin cut to the
+rectangle that spans its cell (``make power-report``) has not been run on route-25.
 
 Clocks
 ======
@@ -534,9 +531,9 @@ Clocks
 clock      pin                  func, bist   shift     insertion delay in the models, slow,
                                                        typical and fast (ns)
 =========  ===================  ===========  ========  ========================================
-``clk``    west, y 918.54       8.51 ns      40 ns     2.38 to 2.81, 1.51 to 1.81, 1.02 to 1.23
-``hclk``   south, x 2,651.52    20 ns        40 ns     0.99 to 1.14, 0.64 to 0.74, 0.43 to 0.51
-``tck``    west, y 602.28       100 ns       100 ns    0.82 to 0.92, 0.51 to 0.57, 0.34 to 0.37
+``clk``    west, y 918.54       8.51 ns      40 ns     1.95 to 2.87, 1.26 to 1.92, 0.88 to 1.34
+``hclk``   south, x 2,651.52    20 ns        40 ns     0.88 to 1.02, 0.58 to 0.68, 0.40 to 0.47
+``tck``    west, y 602.28       100 ns       100 ns    0.65 to 0.72, 0.41 to 0.46, 0.28 to 0.31
 =========  ===================  ===========  ========  ========================================
 
 ``clk`` (117.5 MHz) clocks the scheduler, the datapath, the weight store and the MBIST sequencer,
@@ -544,12 +541,13 @@ clock      pin                  func, bist   shift     insertion delay in the mo
 uncertainty of 3% of each period and a hold uncertainty of 50 ps. The trees are built from
 sg13g2_buf_8, the driver assumed at the clock pins. The buffer at the end of the ``clk`` trunk, one
 repeater on the ``hclk`` trunk and every tree buffer whose farthest load lay more than 200 um away
-when the tree was built are sg13g2_buf_16, 72 in all in route-24 (56 in ``clk``, 11 in ``hclk``
-and 5 in ``tck``). The ECO clocks 20 ``clk`` registers late, each through a delay cell
-(sg13g2_buf_1 or sg13g2_dlygate4sd1_1 to 4sd3_1) behind its leaf, to meet their setup. The
-insertion delay in the models is the clock arrival without derating at the registers that the ports
-reach. At the slow corner, with the constraints' late derate of 5%, the mean clock arrival at the
-registers and macros is 2.625 ns for ``clk``, 1.084 ns for ``hclk`` and 0.954 ns for ``tck``.
+when the tree was built are sg13g2_buf_16, 84 in all in route-25 (71 in ``clk``, 10 in ``hclk``
+and 3 in ``tck``). The ECO clocks 8 ``clk`` registers late to meet their setup. Seven of them take
+their clock from a later leaf within 300 um, and one takes it through a delay cell (sg13g2_buf_1)
+behind its leaf. The insertion delay in the table spans the smallest ``min_clock_tree_path`` and
+the largest ``max_clock_tree_path`` value of each clock pin in route-25's models, which are written
+without derating. At the slow corner the sign-off's mean clock arrival at the registers is 2.524 ns
+for ``clk``, 1.072 ns for ``hclk`` and 0.797 ns for ``tck``.
 
 The three clocks are asynchronous to each other and may come from independent sources. Crossings
 join ``clk`` with ``hclk`` and ``clk`` with ``tck``, and none joins ``hclk`` with ``tck``. Each is a
@@ -558,7 +556,7 @@ qualifies it: the frame start and its frame size, the four-phase handshake of a 
 its address and data, the core status levels, and the BIST start, acknowledge, done and results
 (specification, section Crossings). The block's constraints bound each crossing path to one
 ``clk`` period (8.51 ns) without clock latency and remove its hold check. The sign-off's crossing
-check finds 304 crossings on route-24, each on its listed scheme. A flat top-level analysis that
+check finds 304 crossings on route-25, each on its listed scheme. A flat top-level analysis that
 reads the block's netlist must carry the same exceptions, which ``fpn_func.sdc`` contains.
 
 Resets
@@ -633,7 +631,7 @@ backgrounds through both ports. It is started and read over the TAP:
    for the frame to end, and START is refused while a run is in progress.
 #. Select MBIST_CTRL and shift in a 1. Update-DR starts the run if the register captured 0, and
    clears MBIST_STATUS. While the run is in progress MBIST_CTRL captures 1.
-#. Wait for the run. On route-24's final netlist it takes 20,541 ``clk`` cycles from Update-DR to
+#. Wait for the run. On route-25's final netlist it takes 20,541 ``clk`` cycles from Update-DR to
    done (175 us at 117.5 MHz), within the limit of 40,000.
 #. Select MBIST_STATUS and shift out its 121 bits, least significant first. Bit 0 is done. For
    macro i (0 to 11, in the order of the interface specification, section MBIST_STATUS) bit 1 + 10i
@@ -641,7 +639,7 @@ backgrounds through both ports. It is started and read over the TAP:
 #. Load the weights and scale words again over AHB, because a run leaves every macro undefined.
 
 ``rst_n`` during a run aborts it, and done is never set. ``trst_n`` during a run lets it finish in
-``clk`` without copying its results. The run of the ``bist_cycles`` check on route-24's final
+``clk`` without copying its results. The run of the ``bist_cycles`` check on route-25's final
 netlist reads done and a pass for every macro.
 
 Scan
@@ -653,7 +651,7 @@ resets inactive while the chains shift. ``test_mode`` also opens the clock gates
 reset pins reach the flip-flops.
 
 =======  ===================  ======  ===============
-chain    scan_in, scan_out    clock   flops, route-24
+chain    scan_in, scan_out    clock   flops, route-25
 =======  ===================  ======  ===============
 0 to 6   bits 0 to 6          clk     994 each
 7        bit 7                clk     995
@@ -661,24 +659,21 @@ chain    scan_in, scan_out    clock   flops, route-24
 =======  ===================  ======  ===============
 
 The TAP, the first stage of each synchronizer and the macros are not on a chain. The
-``scan_shift`` check on route-24's final netlist shifts a pattern through each chain and reads it
+``scan_shift`` check on route-25's final netlist shifts a pattern through each chain and reads it
 out after exactly the chain's length.
 
 Not checked
 ===========
 
-* The own check ``antenna_strict`` fails on route-24's final stream at one gate pair inside
-  ``u_ob0``, nearest its input ``B_ADDR[2]``, at x 1,194.85 um and y 1,669.33 um. The ratio there
-  is 237.3 against 220 on every cumulative step from Metal2 up, because the router joined that pin
-  and its diodes through Metal3.
 * Power is computed at the typical corner only, with the SRAMs' typical power tables and activity
   from a simulation without cell delays, so glitch power and leakage at 125 C are left out. The
   drop is static. No dynamic drop was computed.
-* Route-24's views were written from its final database by ``make handoff``, not by the sign-off
-  run. The timing models were not used in a top-level analysis.
+* Route-25's views were built from its final database by ``make handoff``, not by the release
+  sign-off, and pass its abstract, keep-out and model checks. ``make handoff-check-bad`` passes on
+  them. The timing models were not used in a top-level analysis.
 * The pins of the abstract carry no antenna data.
 * Scan is checked in shift only. No capture mode is constrained and no test patterns exist. In
-  route-24's shift simulation the SRAM models report their BIST enable changing next to an
+  route-25's shift simulation the SRAM models report their BIST enable changing next to an
   operation 36 times, and no check covers the macro contents after a scan shift.
 * The crossing check is structural. The data's stability and the pulse widths rest on the
   testbench.

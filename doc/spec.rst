@@ -727,11 +727,10 @@ two macros and in the west end channel (record of run route-4). Strip N holds
 (``u_ob0`` at 877.60 um, ``u_ob1`` at 1,656.21 um), which leaves 70.30 um to the keep-out. Strip N
 lies on the die edge and no signal passes around it, so it needs no end channels. Strip S keeps
 its end channels and gaps for the AHB pins. Macros are placed by name in the floorplan script, on
-the manufacturing grid, and the rows stop 2 um short of every macro. The floorplan removes every
-row that reaches the keep-out's height and x range, and the rows of band U above y = 1,489.32 um
-run across the whole width, so they are all removed. Band U's top 128 um below ``u_ob0`` and
-``u_ob1`` therefore carries wires only, and only the rows under ``u_ts4.conv`` (y 1,614.06 to
-1,640.52 um) stand above that height.
+the manufacturing grid, and the rows stop 2 um short of every macro and of the keep-out. The rows
+of band U above y = 1,489.32 um, which reach the keep-out's height, end at x = 2,409.60 um, so
+band U keeps its rows up to the pin edges of strip N: the top row below ``u_ob0`` and ``u_ob1``
+ends 3.25 um below their pins, and rows under ``u_ts4.conv`` reach y = 1,640.52 um.
 
 P3 does three quarters of the MAC work, so its stacks stand in strip M upper facing the lanes. The
 lanes are the hottest logic and sit against the keep-out, next to the monitor. They need about
@@ -768,14 +767,18 @@ reserve instead of 15% from the global route on (record of run route-11).
 
 The router's antenna check sees only the antenna values of an SRAM's LEF, not the macro's own
 metal and gates, which take up to 41% of the ratio limit at an input, nor the fact that a macro's
-output driver joins its pin only through the macro's metal. Every SRAM input therefore has an
-sg13g2_antennanp in the nearest row beside its pin, placed and fixed before global placement, and
-every gate that an SRAM output drives has one beside it from the global route stage on. Each later
-repair that puts a buffer on such a net gives its pin a diode too. The pin edges of ``u_ob0`` and
-``u_ob1`` face the rowless top of band U, so their diodes stand 128 um from the pins in its top
-row. The ``antenna_strict`` check runs the kit's antenna deck on the stream with a diode or
-driver counted only from the layer that joins it, and allows a cumulative ratio up to 220 against
-the rule's 200.
+output driver joins its pin only through the macro's metal. Every SRAM input but a tied one
+therefore has an sg13g2_antennanp of its own, fixed in the column of the pin's Metal2 track in the
+nearest row where that column is free of other diodes, so that the track runs straight from the
+pin to the diode's pin A: a diode protects a gate at the Metal2 step only if it joins on Metal1 or
+Metal2, and the macro's own Metal2 counts on the gate from that step on. Every pin edge faces
+rows, and address pins 0.51 um apart take their diodes in turn from the rows nearest the edge.
+The data and address inputs take theirs before global placement and the clock inputs at the
+global route stage, and each stage that repairs timing puts a pin's diode back on the pin's net
+when a buffer has come in front of the pin. Every gate that an SRAM output drives has a diode
+beside it from the global route stage on. The ``antenna_strict`` check runs the kit's antenna
+deck on the stream with a diode or driver counted only from the layer that joins it, and allows a
+cumulative ratio up to 220 against the rule's 200.
 
 Pins
 ----

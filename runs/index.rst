@@ -941,6 +941,16 @@ judged on route-3's layout are in the power grid record.
      - 0 / 0
      - 58.4%
      - 45,916
+   * - route-25
+     - 5fcf627
+     - final, release sign-off (setup at slow, hold at fast)
+     - +0.108
+     - 0
+     - +0.031 fast
+     - 0
+     - 0 / 0
+     - 58.2%
+     - 45,916
 
 The trial placements were timed at the slow corner (1.08 V, 125 C) with ideal clocks and placement
 parasitics, and give no hold slack. Later figures come from the stage reports at both corners
@@ -954,8 +964,11 @@ ABC inserts, and for place-6 without buffers and ties, as sign-off's size check 
 reached" marks a stage that the run did not get to, "not kept" a figure whose database was not
 kept, and an empty cell a figure that the record does not give.
 
-Route-24 lays out the same RTL with a stronger Metal5 grid and a port timing stage, and its row
-gives its whole sign-off's figures at commit ab89b1f. Route-23 lays out the same RTL with antenna diodes at every SRAM pin, and its final row gives its
+Route-25 lays out the same RTL with rows up to strip N and each SRAM input's diode in its pin's
+column, and its row gives the figures of the release sign-off at commit 402bdb7; the first build
+with the new rows alone (commit 42680ac) was stopped in its detailed route, and its short record is
+a section of route-25's. Route-24 lays out the same RTL with a stronger Metal5 grid and a port
+timing stage, and its row gives its whole sign-off's figures at commit ab89b1f. Route-23 lays out the same RTL with antenna diodes at every SRAM pin, and its final row gives its
 whole sign-off's figures. Route-21 added those diodes at the global route stage and was stopped in
 its first ECO round, and route-22's detailed route stopped on a router error; their short records are
 sections of route-23's. Route-20 is route-19 rebuilt by make from a clean checkout, with every

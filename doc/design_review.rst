@@ -224,7 +224,7 @@ physical flow by their run record.
      - The core Metal5 straps are 5 um wide at a 25.2 um pitch, so that Metal5 carries that current
        (re-solving route-23 with the new grid gave 92.0% and 94.3%). More rail vias draw more of it
        into the rails, so Metal4 keeps its 50.4 um pitch. The own check judges the sign-off's solve.
-     - em_derated on route-24 (both power runs); grid probes in route-24's record
+     - em_derated on route-24 and route-25 (both power runs); grid probes in route-24's record
    * - R27
      - The router reaches the input pins of the first clock buffers, and the ECO's diodes on the
        clock ports, by Metal2 stubs of minimum width outside the cells, below the trunk rule.
